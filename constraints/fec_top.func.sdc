@@ -80,7 +80,8 @@ set_false_path -to [get_ports scan_out*]
 # Clock-domain crossings. Every crossing is a two-flop synchronizer, a Gray-coded count or
 # FIFO pointer, or data held stable while a synchronized pointer or toggle selects it.
 # Bound each to one core period so that the held data arrives before the synchronized
-# select can use it, and leave hold to the synchronizers.
+# select can use it, and leave hold to the synchronizers. The ring's crossings between
+# clk_ring and clk_rxN lie inside the lanes, whose own constraints bound them.
 foreach lane {0 1 2 3} {
   # FIFO pointers and words, rx_stopped: clk_rx into clk_core
   set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_rx$lane] -to [get_clocks clk_core]
@@ -89,14 +90,6 @@ foreach lane {0 1 2 3} {
   # FIFO read pointer, low_power and rx_enable: clk_core into clk_rx
   set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx$lane]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx$lane]
-
-  # Lane CONTROL toggle and value: clk_ring into clk_rx
-  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rx$lane]
-  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rx$lane]
-
-  # Lane STATUS bits: clk_rx into clk_ring
-  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_rx$lane] -to [get_clocks clk_ring]
-  set_false_path -hold -from [get_clocks clk_rx$lane] -to [get_clocks clk_ring]
 }
 
 # Gray-coded event counts: clk_core into clk_ring

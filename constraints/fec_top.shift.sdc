@@ -84,7 +84,8 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports rst_*]
 set_false_path -hold -from [get_ports rst_*]
 
 # Clock-domain crossings, bounded as in the functional mode because the
-# synchronizers stay off the chains and keep working while the chains shift
+# synchronizers stay off the chains and keep working while the chains shift. The ring's
+# crossings between clk_ring and clk_rxN lie inside the lanes, whose own constraints bound them.
 foreach lane {0 1 2 3} {
   # FIFO pointers and words, rx_stopped: clk_rx into clk_core
   set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_rx$lane] -to [get_clocks clk_core]
@@ -93,14 +94,6 @@ foreach lane {0 1 2 3} {
   # FIFO read pointer, low_power and rx_enable: clk_core into clk_rx
   set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx$lane]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx$lane]
-
-  # Lane CONTROL toggle and value: clk_ring into clk_rx
-  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_rx$lane]
-  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rx$lane]
-
-  # Lane STATUS bits: clk_rx into clk_ring
-  set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_rx$lane] -to [get_clocks clk_ring]
-  set_false_path -hold -from [get_clocks clk_rx$lane] -to [get_clocks clk_ring]
 }
 
 # Gray-coded event counts: clk_core into clk_ring

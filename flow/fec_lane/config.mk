@@ -54,9 +54,11 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export REPAIR_CONSTRAINTS = $(PROJECT_DIR)/flow/fec_lane/shift_hold.tcl
 export HOLD_SLACK_MARGIN = 20
 
-# Delay clk_core at its root into the specification's 320 to 380 ps window for lane flops. The aim
-# sits above the centre, because routed insertion comes out about 15 ps under the estimate.
-export CLOCK_ROOT_DELAY = clk_core 370
+# The clock plan puts lane flops 320 to 380 ps after the top's clk_core pin, below taps at
+# 150 ps, so 170 to 230 ps inside the lane. The tree alone comes to about 200 ps; the hook adds
+# delay at the lane's clk_core root only if the tree's mean insertion falls more than 10 ps
+# under 200 ps.
+export CLOCK_ROOT_DELAY = clk_core 200
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl

@@ -5,8 +5,7 @@
 unset_case_analysis [get_ports {scan_en scan_in*}]
 
 # Take the shift mode's port minimums where they are lower than the functional ones: each scan
-# port against its chain's clock, by the stitcher's port assignment, and the DSP inputs with no
-# minimum delay
+# port against its chain's clock, by the stitcher's port assignment
 set outside {}
 foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
   if {![dict exists $outside $clock]} {
@@ -18,4 +17,6 @@ foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
   set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports "scan_out\[$index\]"]
 }
 
-set_input_delay {*}[at_mean_arrival clk_rx] -min 0 [get_ports {rx_data* rx_rel* rx_mark}]
+# The DSP inputs' shift minimum of 0 counts from the clk_rx pin, as the top sees it, not from the
+# lane's mean arrival. The top can add no delay on these nets, which join the lane by abutment.
+set_input_delay -clock clk_rx -min 0 [get_ports {rx_data* rx_rel* rx_mark}]

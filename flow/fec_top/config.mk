@@ -66,6 +66,7 @@ export CTS_ARGS = -clk_nets {clk_core_region0 clk_core_region1 clk_core_region2 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/fec_top/post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
+export REPAIR_CONSTRAINTS = $(PROJECT_DIR)/flow/fec_top/shift_hold.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Mean clk_core latency at the slow corner for the SRAM regions, and so for the ungated branch.
@@ -76,6 +77,13 @@ export REGION_CLOCK_LATENCY = 335
 # Routing: the trunk on M6 and M7, every stage's latencies reported by the routes
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/post_detail_route.tcl
 
 # The top's own scan ports by clock domain, as the shift-mode constraints time them
 export SCAN_PORT_DOMAINS = 32 clk_ring 33 clk_core 34 clk_core
+
+# Final report, by each corner's extraction
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
+
+# The lanes' layout joins the GDS; the SRAM has no layout in the kit
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds

@@ -62,6 +62,19 @@ dict for {index pair} $srams {
   set column_centre [expr {[dict get $lane_x $index] + $lane_width / 2}]
   set west_x [expr {round(($column_centre - $::buffer_column_width / 2 - $sram_width) / $::width_grid) * $::width_grid}]
   set east_x [expr {round(($column_centre + $::buffer_column_width / 2) / $::width_grid) * $::width_grid}]
+
+  # Give the east macro's pins the west one's phase on the M5 tracks, so that no track crosses
+  # them. With a track over its pins, the router put vias on them inside the end-of-line
+  # keep-out of the macro's M4 supply rails.
+  set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+  set pin_width [[[[[lindex $pair 0] getMaster] findMTerm {rdata_out[0]}] getBBox] dx]
+  set west_pins [expr {round(($west_x + $sram_width) * $dbu) - $pin_width}]
+  set east_pins [expr {round($east_x * $dbu)}]
+  set shift [expr {($west_pins - $east_pins) % $pitch}]
+  if {$shift > $pitch / 2} {
+    set shift [expr {$shift - $pitch}]
+  }
+  set east_x [expr {double($east_pins + $shift) / $dbu}]
   place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $strip_bottom] -orientation MY -exact
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $strip_bottom] -orientation R0 -exact
   foreach sram $pair {

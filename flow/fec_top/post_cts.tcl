@@ -109,6 +109,7 @@ source $::env(CONSTRAINTS_SDC)
 foreach port [get_ports -quiet {scan_en scan_in*}] {
   unset_case_analysis $port
 }
+source $::env(REPAIR_CONSTRAINTS)
 estimate_parasitics -placement
 write_clock_report 4_cts_before_repair
 

@@ -6,7 +6,18 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set source $::env(TRUNK_PLAN_DB)
 load_design $source [file rootname $source].sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+
+# Time a routed database by its extraction, a globally routed one by its routes
+set spef [file rootname $::env(RESULTS_DIR)/$source].spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
+}
 set block [ord::get_db_block]
 
 # Name the cells on the way from the clk_core pin to a pin
@@ -38,9 +49,9 @@ lappend lines "clk_core trunk plan"
 lappend lines "==================="
 lappend lines ""
 lappend lines "Latencies are from the clk_core pin, midway between the early and late arrival with the 5%"
-lappend lines "derate, by global-route parasitics, with the lanes timed by their routed views. A tap is the"
-lappend lines "lane's clk_core pin at the output of its lane gate. Figures that rest on the SRAM's typical-only"
-lappend lines "view are estimates."
+lappend lines "derate, by $parasitics, with the lanes timed by their routed views. A tap is the lane's"
+lappend lines "clk_core pin at the output of its lane gate. Figures that rest on the SRAM's typical-only view"
+lappend lines "are estimates."
 lappend lines ""
 lappend lines ".. list-table:: Taps"
 lappend lines "   :header-rows: 1"
