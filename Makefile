@@ -80,7 +80,7 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_DIR)/place.stamp
 place-lane: $(LANE_RESULTS)/3_3_place_gp.odb
 
 # Repair and detailed placement, then the clock tree with timing repair against it
-CTS_HOOKS := $(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl stage_timing.tcl)
+CTS_HOOKS := $(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl stage_timing.tcl fec_lane/shift_hold.tcl)
 
 $(LANE_DIR)/cts.stamp: $(LANE_RESULTS)/3_3_place_gp.odb FORCE
 	@$(STAMP) $@ $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_CONFIG) $(CTS_HOOKS) \
@@ -232,9 +232,9 @@ early-lane: place-lane
 early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
-# Functional sign-off: lock, design, testbench and mutants
+# Functional sign-off: lock, design, testbench, coverage and mutants
 function-check:
-	signoff run signoff/fec_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -271,6 +271,24 @@ scan-flush-top: $(TOP_RESULTS)/3_3_place_gp.v $(LANE_RESULTS)/fec_lane.lef
 	$(PYTHON) scripts/scan_flush.py --netlist $< --top fec_top --chains $(TOP_REPORTS)/scan_chains.rpt $(CELL_MODELS) \
 	  $(MACRO_LEFS) --simulator $(SIM_RUN) --threads $(SIM_THREADS) --work $(CHECKS_DIR)/scan_flush_top
 
+# The same flush on the routed netlists
+scan-flush-lane-final: $(LANE_RESULTS)/6_final.gds
+	$(PYTHON) scripts/scan_flush.py --netlist $(LANE_RESULTS)/6_final.v --top fec_lane --chains $(LANE_REPORTS)/scan_chains.rpt \
+	  $(CELL_MODELS) --simulator $(SIM_RUN) --threads $(SIM_THREADS) --work $(CHECKS_DIR)/scan_flush_lane_final
+
+# The top with the routed lane linked into each copy, so that every chain of both levels is flushed
+scan-flush-top-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
+	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_RESULTS)/6_final.v --top fec_top --chains $(TOP_REPORTS)/scan_chains.rpt \
+	  --block-netlist $(LANE_VIEWS)/6_final.v --block-top fec_lane --block-chains $(LANE_REPORTS)/scan_chains.rpt \
+	  --block-ports 0,8,16,24 $(CELL_MODELS) $(MACRO_LEFS) --simulator $(SIM_RUN) --threads $(SIM_THREADS) \
+	  --work $(CHECKS_DIR)/scan_flush_top_final
+
+# The south ports join their lane pins by abutment, with the lane's own input buffer behind
+# each pin; the sign-off's port-buffer rule sees no buffer at the top
+port-joins: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
+	$(PYTHON) scripts/check_port_joins.py --top-netlist $(TOP_RESULTS)/6_final.v --top fec_top \
+	  --block-netlist $(LANE_VIEWS)/6_final.v --block fec_lane
+
 gating: $(LANE_RESULTS)/3_3_place_gp.v $(TOP_RESULTS)/3_3_place_gp.v $(LANE_RESULTS)/fec_lane.lef
 	$(PYTHON) scripts/check_gating.py --lane $(LANE_RESULTS)/3_3_place_gp.v --top $(TOP_RESULTS)/3_3_place_gp.v \
 	  $(CELL_LEFS) $(MACRO_LEFS)
@@ -279,7 +297,7 @@ vt-mix: $(LANE_RESULTS)/3_3_place_gp.v $(TOP_RESULTS)/3_3_place_gp.v
 	$(PYTHON) scripts/check_vt_mix.py --lane $(LANE_RESULTS)/3_3_place_gp.v --top $(TOP_RESULTS)/3_3_place_gp.v
 
 own-checks: reset-x scan-flush-lane scan-flush-top gating vt-mix
-.PHONY: reset-x scan-flush-lane scan-flush-top gating vt-mix own-checks
+.PHONY: reset-x scan-flush-lane scan-flush-top scan-flush-lane-final scan-flush-top-final port-joins gating vt-mix own-checks
 
 # Top back end: clock trunk, trees and global routing
 
@@ -311,7 +329,7 @@ TOP_CLOCK_REPORT := $(TOP_HOOKS)/clock_groups.tcl $(TOP_HOOKS)/clock_report.tcl
 
 $(TOP_DIR)/cts.stamp: $(TOP_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
-	  $(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl $(TOP_CLOCK_REPORT) $(TOP_LANE_VIEW_FILES) \
+	  $(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl $(TOP_HOOKS)/shift_hold.tcl $(TOP_CLOCK_REPORT) $(TOP_LANE_VIEW_FILES) \
 	  --text "$(TOP_BE_SETTINGS)"
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.stamp
@@ -331,10 +349,35 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_DIR)/grt.stamp
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-# Trunk plan: every tap's latency at both corners, from the globally routed database
-trunk-plan: $(TOP_RESULTS)/5_1_grt.odb
+# Detailed routing and filler cells, on the lane's thread count
+TOP_ROUTE_FLOW = $(PNR) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_DIR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_RESULTS=$(LANE_RESULTS) LANE_VIEWS=$(TOP_LANE_VIEWS)
+
+$(TOP_DIR)/route.stamp: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_HOOKS)/post_detail_route.tcl \
+	  $(TOP_LANE_VIEW_FILES) \
+	  --text "$(SETTINGS)"
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.stamp
+	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_def,$(TOP_RESULTS)/5_route)
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# Final database, DEF and GDS with the lanes' layout merged in
+$(TOP_DIR)/final.stamp: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) \
+	  $(PROJECT_DIR)/flow/final_timing.tcl $(TOP_LANE_VIEWS)/6_final.gds --text "$(SETTINGS)"
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/final.stamp
+	$(TOP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+final-top: $(TOP_RESULTS)/6_final.gds
+
+# Trunk plan: every tap's latency at both corners, from the routed and extracted database
+trunk-plan: $(TOP_RESULTS)/6_final.gds
 	$(TOP_BE_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/trunk_plan.tcl RUN_LOG_NAME_STEM=trunk_plan \
-	  TRUNK_PLAN_DB=5_1_grt.odb TRUNK_PLAN=$(PROJECT_DIR)/runs/trunk_plan.rst > $(TOP_DIR)/trunk_plan.log 2>&1 \
+	  TRUNK_PLAN_DB=6_final.odb TRUNK_PLAN=$(PROJECT_DIR)/runs/trunk_plan.rst > $(TOP_DIR)/trunk_plan.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/trunk_plan.log; false)
 
-.PHONY: trunk-top cts-top grt-top trunk-plan
+.PHONY: trunk-top cts-top grt-top route-top final-top trunk-plan

@@ -1066,7 +1066,7 @@ the function.
    * - Die height
      - Width / 3 sets the lane's height, and the die is the lane, a 12 µm
        channel and the 42 µm north strip: 160.920 µm, so the die is
-       482.544 × 160.920 µm (2.999:1).
+       482.544 × 160.920 µm (2.999:1), 77,651 µm².
    * - North strip
      - The SRAMs stand 11.964 µm above the lanes, on the strip's south edge.
        The strip above that line is 42.036 µm tall, the macros' 33.6 µm and

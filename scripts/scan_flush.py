@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a placed netlist."""
+"""Scan shift simulation through every chain of a placed or routed netlist."""
 
 import argparse
 import pathlib
@@ -150,12 +150,22 @@ def main():
     parser.add_argument("--lef", action="append", default=[], type=pathlib.Path, help="abstracts of the black boxes")
     parser.add_argument("--simulator", required=True, help="command that takes a file list, top, seed and threads")
     parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("--block-netlist", type=pathlib.Path, help="netlist of a hardened block, linked in")
+    parser.add_argument("--block-top", help="the block's module")
+    parser.add_argument("--block-chains", type=pathlib.Path, help="the block's chain report")
+    parser.add_argument("--block-ports", help="first scan port of each copy of the block, with commas between")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
     name = f"scan_flush {args.top}"
 
-    missing = [str(path) for path in [args.netlist, args.chains] + args.cells + args.lef if not path.is_file()]
+    block_files = [args.block_netlist, args.block_chains] if args.block_netlist or args.block_chains else []
+    if block_files and not (args.block_netlist and args.block_chains and args.block_top and args.block_ports):
+        print(f"{name}: a block needs --block-netlist, --block-top, --block-chains and --block-ports")
+        print("SCAN FLUSH FAIL")
+        return 1
+    missing = [str(path) for path in [args.netlist, args.chains] + block_files + args.cells + args.lef
+               if not path.is_file()]
     if missing:
         print(f"{name}: missing {' '.join(missing)}")
         print("SCAN FLUSH FAIL")
@@ -174,6 +184,30 @@ def main():
     ports = {port: (direction, *module.ranges.get(port, (None, None))) for port, direction in module.ports.items()}
     cells = module.cell_counts()
     scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDF"))
+
+    # Add each copy's chains, on the top's scan ports that the copy's chains reach
+    if args.block_netlist:
+        try:
+            block = netlist.read_module(args.block_netlist, args.block_top)
+        except ValueError as error:
+            print(f"{name}: {error}")
+            print("SCAN FLUSH FAIL")
+            return 1
+        block_cells = block.cell_counts()
+        block_chains = read_chains(args.block_chains)
+        offsets = [int(offset) for offset in args.block_ports.split(",")]
+        copies = cells.get(args.block_top, 0)
+        if copies != len(offsets):
+            print(f"{name}: {copies} copies of {args.block_top} in the netlist, {len(offsets)} given scan ports")
+            print("SCAN FLUSH FAIL")
+            return 1
+        for offset in offsets:
+            chains += [(offset + port, clock, length) for port, clock, length in block_chains]
+        scan_flops += copies * sum(count for cell, count in block_cells.items() if cell.startswith("SDF"))
+        for cell, count in block_cells.items():
+            cells[cell] = cells.get(cell, 0) + copies * count
+        print(f"{name}: {copies} copies of {args.block_top} from {args.block_netlist.name}, "
+              f"{len(block_chains)} chains each, on scan ports from {args.block_ports}")
     chained = sum(length for _, _, length in chains)
     print(f"{name}: {len(chains)} chains, {chained} flops on them, {scan_flops} scan flops in {args.netlist.name}")
     for port, clock, length in chains:
@@ -198,9 +232,11 @@ def main():
     for model in models:
         defined.update(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.MULTILINE))
     stubs = []
+    if args.block_netlist:
+        defined.add(args.block_top)
     for lef in args.lef:
         for macro, pins in netlist.read_lef_pins(lef).items():
-            if macro in cells:
+            if macro in cells and macro not in defined:
                 stubs.append(stub_module(macro, pins))
                 defined.add(macro)
                 print(f"{name}: {macro} is a black box ({cells[macro]} instances)")
@@ -231,7 +267,8 @@ def main():
 
     # Simulate
     file_list = args.work / "scan_flush.f"
-    simulation.write_file_list(file_list, models + [stub_file, args.netlist, bench_file])
+    block_netlists = [args.block_netlist] if args.block_netlist else []
+    simulation.write_file_list(file_list, models + [stub_file] + block_netlists + [args.netlist, bench_file])
     log = args.work / "scan_flush.log"
     code, lines, seconds = simulation.run(args.simulator, file_list, "scan_flush_tb", args.seed, args.threads, log,
                                           "scan_flush:")
