@@ -284,10 +284,11 @@ scan-flush-top-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
 	  --work $(CHECKS_DIR)/scan_flush_top_final
 
 # The south ports join their lane pins by abutment, with the lane's own input buffer behind
-# each pin; the sign-off's port-buffer rule sees no buffer at the top
+# each pin. The sign-off sees no buffer at the top and no wire on these nets.
 port-joins: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
 	$(PYTHON) scripts/check_port_joins.py --top-netlist $(TOP_RESULTS)/6_final.v --top fec_top \
-	  --block-netlist $(LANE_VIEWS)/6_final.v --block fec_lane
+	  --def $(TOP_RESULTS)/6_final.def --block-netlist $(LANE_VIEWS)/6_final.v --block fec_lane \
+	  --block-lef $(LANE_VIEWS)/fec_lane.lef
 
 gating: $(LANE_RESULTS)/3_3_place_gp.v $(TOP_RESULTS)/3_3_place_gp.v $(LANE_RESULTS)/fec_lane.lef
 	$(PYTHON) scripts/check_gating.py --lane $(LANE_RESULTS)/3_3_place_gp.v --top $(TOP_RESULTS)/3_3_place_gp.v \
@@ -354,8 +355,7 @@ TOP_ROUTE_FLOW = $(PNR) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_DIR) NUM_COR
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_RESULTS=$(LANE_RESULTS) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 $(TOP_DIR)/route.stamp: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_HOOKS)/post_detail_route.tcl \
-	  $(TOP_LANE_VIEW_FILES) \
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_LANE_VIEW_FILES) \
 	  --text "$(SETTINGS)"
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/route.stamp

@@ -77,7 +77,6 @@ export REGION_CLOCK_LATENCY = 335
 # Routing: the trunk on M6 and M7, every stage's latencies reported by the routes
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/post_detail_route.tcl
 
 # The top's own scan ports by clock domain, as the shift-mode constraints time them
 export SCAN_PORT_DOMAINS = 32 clk_ring 33 clk_core 34 clk_core

@@ -110,6 +110,40 @@ foreach port [get_ports -quiet {scan_en scan_in*}] {
   unset_case_analysis $port
 }
 source $::env(REPAIR_CONSTRAINTS)
+
+# Buffer each port that still meets logic or a lane pin straight, and keep every port buffer
+# from later repairs. Scan stitching joins the scan ports after the placer has buffered the
+# others. The south ports that abut their lane pins are left as they are.
+proc touches {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "fec_lane"
+      && [touches [$bterm getBBox] [[lindex $iterms 0] getBBox]]} {
+    continue
+  }
+  set buffers {}
+  foreach iterm $iterms {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [[$iterm getInst] getName]
+    } else {
+      set buffers {}
+      break
+    }
+  }
+  if {[llength $buffers] == 0} {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_buffer]
+    set buffers [list [get_full_name $buffer]]
+    puts "Port buffer: [$bterm getName]"
+  }
+  set_dont_touch [get_cells $buffers]
+}
 estimate_parasitics -placement
 write_clock_report 4_cts_before_repair
 
