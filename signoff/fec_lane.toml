@@ -105,3 +105,14 @@ reason = "CONTROL held in clk_ring while its request is outstanding; clk_rx take
 scheme = "qualified"
 from = ["u_fifo.entries"]
 reason = "FIFO words written in clk_rx and read in clk_core only behind the synchronized Gray write pointer"
+
+# Power window: the sustained workload by default, the idle run by -D
+[vars]
+power_run = "+test=workload"
+power_from = "load_from_ns"
+power_to = "load_to_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
