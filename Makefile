@@ -381,3 +381,37 @@ trunk-plan: $(TOP_RESULTS)/6_final.gds
 	  || (tail -20 $(TOP_DIR)/trunk_plan.log; false)
 
 .PHONY: trunk-top cts-top grt-top route-top final-top trunk-plan
+
+# Sign-off of both levels on their routed layouts, then the own checks that read those runs
+
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+signoff-lane: $(LANE_VIEWS)/fec_lane.lef
+	signoff run signoff/fec_lane.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_full
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/fec_top.toml -j $(TOP_BE_THREADS) --out $(SIGNOFF_RUNS)/fec_top_full
+
+# Flat timing and the clock targets of the top with its lanes, from both levels' sign-off runs.
+# The abutted south-port nets have no top wire; the port-join check covers them.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_INPUTS := --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_full --top $(SIGNOFF_RUNS)/fec_top_full \
+  --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4 --accept-abutted
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)
+
+clock-check:
+	$(PYTHON) scripts/clock_check.py $(FLAT_INPUTS) --out $(FLAT_DIR)
+
+# Trial on the globally routed top, without its parasitics, before its sign-off run; it never passes
+flat-trial: $(TOP_RESULTS)/5_1_grt.odb
+	$(PYTHON) scripts/flat_timing.py --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_full --no-top-spef \
+	  --top-db $< --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4 \
+	  --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)/trial
+
+layout-checks: scan-flush-lane-final scan-flush-top-final port-joins flat-timing clock-check
+
+signoff: signoff-lane signoff-top layout-checks
+
+.PHONY: signoff-lane signoff-top flat-timing clock-check flat-trial layout-checks signoff

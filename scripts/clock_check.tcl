@@ -1,0 +1,54 @@
+# Clock arrivals at every sink of the flat design, at one mode and corner
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+# Drop every derate, so that the arrivals are the trees' own delays
+unset_timing_derate
+puts "FLAT derate none"
+
+# Arrival of the edge that the pin acts on, early and late, in ps
+proc arrivals {pin edge} {
+  list [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge]
+}
+
+# Report where each clock starts
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    puts "FLAT source [get_full_name $clock] [get_full_name $source] [arrivals $source rise]"
+  }
+}
+
+# Gather the sinks: register clock pins, and the clock pins of macros
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set sinks $pin register
+}
+foreach cell [get_cells -hierarchical -filter "is_memory || is_macro"] {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+    dict set sinks $pin macro
+  }
+}
+set falling {}
+foreach pin [all_registers -fall_clock [all_clocks] -clock_pins] {
+  dict set falling $pin 1
+}
+
+# Report every sink with each clock that reaches it; a sink that no clock reaches is reported too
+dict for {pin kind} $sinks {
+  set name [get_full_name $pin]
+  set edge [expr {[dict exists $falling $pin] ? "fall" : "rise"}]
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    puts "FLAT sink - [level_of $name] $kind $edge - - $name"
+    continue
+  }
+  foreach clock $clocks {
+    puts "FLAT sink [get_full_name $clock] [level_of $name] $kind $edge [arrivals $pin $edge] $name"
+  }
+}
+
+# Report the lanes' clk_core pins
+foreach lane $lanes {
+  puts "FLAT entry $lane [arrivals [get_pins $lane/clk_core] rise]"
+}
+puts "FLAT done"
