@@ -410,8 +410,21 @@ flat-trial: $(TOP_RESULTS)/5_1_grt.odb
 	  --top-db $< --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4 \
 	  --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)/trial
 
-layout-checks: scan-flush-lane-final scan-flush-top-final port-joins flat-timing clock-check
+# Gated share and Vt mix again on the routed netlists, with the trees and repair buffers
+gating-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
+	$(PYTHON) scripts/check_gating.py --lane $(LANE_VIEWS)/6_final.v --top $(TOP_RESULTS)/6_final.v \
+	  $(CELL_LEFS) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef $(LANE_VIEWS)/fec_lane.lef
+
+vt-mix-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
+	$(PYTHON) scripts/check_vt_mix.py --lane $(LANE_VIEWS)/6_final.v --top $(TOP_RESULTS)/6_final.v
+
+# Idle against sustained power: each level's power check in the idle and the workload window
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top.toml -j 4 --out $(CHECKS_DIR)/power
+
+layout-checks: scan-flush-lane-final scan-flush-top-final port-joins gating-final vt-mix-final flat-timing clock-check \
+  power-ratio
 
 signoff: signoff-lane signoff-top layout-checks
 
-.PHONY: signoff-lane signoff-top flat-timing clock-check flat-trial layout-checks signoff
+.PHONY: signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff

@@ -138,6 +138,173 @@ Own checks
 CI runs the project's checks that the sign-off command does not make, on the placed
 netlists: a four-state simulation in which no MAC or ring control output is unknown after
 the full reset or after each reset alone, a scan flush through every chain, the gated
-share of clk_core flops, and the SLVT share. Their figures are in the README. Checks that
-need a clock tree or a routed layout (insertion, tap matching, skew, idle against
-full-load power, IR drop per level, flat timing across the hierarchy) are not written yet.
+share of clk_core flops, and the SLVT share. The checks that need the routed layouts run
+with ``make layout-checks`` once both levels have a sign-off run: the scan flush on the
+routed netlists, the port-join check, flat timing and the clock targets. Their figures are
+in the README with the run that gave them. Each was seen to fail on a broken input, as
+noted below.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` shifts alternating runs and a random word through every chain
+with every clock at 100 MHz and ``scan_en`` high, and fails on any wrong bit at a scan
+output. On the routed top it links the routed lane into each copy, so all 35 chains of
+both levels are flushed together. It failed on a top netlist older than the chain report
+(chain 32 read X).
+
+Ports joined by abutment
+------------------------
+
+The 492 south ports join their lane pins by abutment, so the top has neither a buffer nor
+a wire on these nets. The sign-off command's port-buffer rule and its parasitics check
+cannot see past that, and both items stand as tool rows in ``signoff/pending``.
+``scripts/check_port_joins.py`` stands in. It confirms that each such port reaches one
+lane pin and nothing else in the routed netlist, that the port's shape overlaps that pin
+on the same layer in the routed DEF, and that inside the routed lane the pin drives one
+buffer (or, for ``clk_rx``, the tree's root). It failed on a lane netlist in which one
+input buffer was replaced by a NAND gate, and on a DEF with one port moved by 1 µm.
+
+Flat timing and clock targets
+-----------------------------
+
+The sign-off command times the top with each lane as its Liberty view, so it sees no
+path inside a lane as the top's trees clock it, and its skew and latency figures count
+the top's own registers only. Two scripts check the flat design instead. Both link the
+top's routed netlist with the lane's at ``u_lane0`` to ``u_lane3`` and read the
+parasitics that the sign-off command extracted at each level, each lane's into its own
+instance. Each mode and corner runs in a session of its own, with that corner's LVT and
+RVT libraries and the SRAM's view, because several loaded corners mix their clock
+latencies. The constraints are the top's own for the mode, with every clock propagated,
+and ``constraints/fec_top.flat.sdc``, which bounds the lanes' crossings between
+``clk_ring`` and ``clk_rxN`` as the lane's own constraints do. Note that the register from
+which the port budgets count is chosen here among the registers of both levels, so the
+top's port budgets differ slightly from those of its own sign-off.
+
+``scripts/flat_timing.py`` reports the worst setup and hold slack, the total negative
+slack and the failing endpoints in both modes at SS, TT and FF, with the worst path of
+each. It fails on any negative slack, on a missing netlist or SPEF, on a SPEF of another
+design, on a session that crashes or times out, and on output that it cannot read.
+Every driver whose net has a load must be annotated over its whole net. The timer's
+annotation report lists partly annotated nets only for the file read last, so the script
+reads every file a second time and collects the report after each read. The abutted
+south-port nets are counted apart and accepted (``--accept-abutted``); joining one of
+them with a 1 mΩ resistor moved the arrival at the lane's first cell by 0.4 ps.
+
+``scripts/clock_check.py`` loads the same design in both modes at SS and FF, removes
+every derate, and takes the late arrival of each sink's active edge, counted from the
+clock's port. The sinks are the clock pins of every edge-triggered register and of the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Limit
+   * - ``clk_core`` at the top's flops and SRAM clock pins
+     - Insertion at most 350 ps, skew at most 80 ps
+   * - ``clk_core`` at each lane's flops
+     - Insertion at most 590 ps, skew at most 80 ps
+   * - ``u_lane0/clk_core`` to ``u_lane3/clk_core``
+     - Within 20 ps of each other
+   * - ``clk_rxN`` at lane N's flops
+     - Insertion at most 590 ps, skew at most 80 ps
+   * - ``clk_ring`` at the top's flops, and at each lane's
+     - Skew at most 80 ps
+   * - ``clk_core`` and ``clk_ring`` at every sink of both levels
+     - Skew at most 100 ps
+
+A lane pin has no timing node of its own in the flat design, so the arrival at
+``u_laneN/clk_core`` is that of the lane's first clock buffer. In the shift mode
+``scan_en`` holds every clock gate open through its test enable, and OpenSTA passes no
+rising edge through an ASAP7 gate whose enable or test enable is held at 1, so registers
+behind the gates could drop out of their groups unseen. The check therefore fails where a
+group is empty, where a clock pin is reached by no clock or by two, and where the shift
+mode counts fewer sinks in a group than the functional mode. The router's timer keeps the
+gate's rising arc, and both modes count the same 16,842 ``clk_core`` sinks.
+
+Both scripts were seen to fail on a missing SPEF, a lane SPEF cut to half its nets, an
+empty netlist, a session limit of 8 s and tightened limits, and the clock check on a copy
+of the shift constraints that stops ``clk_core`` at lane gate 0.
+
+Idle against sustained power
+----------------------------
+
+The specification bounds the idle cell power at 15% of the power under full load. Both
+figures come from the sign-off command's power check, which simulates a level's final
+netlist in one testbench run and counts its activity over a window of that run, at the
+typical corner and with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Figure
+     - Run
+     - Window
+   * - Sustained
+     - workload
+     - ``load_from_ns`` to ``load_to_ns``, from the first to the last measured codeword,
+       with all four lanes at line rate
+   * - Idle
+     - idle
+     - ``idle_from_ns`` to ``idle_to_ns``, 1.5 µs in the low-power state with words still
+       arriving
+
+Both sign-off configurations take the run and its window from the ``[vars]`` entries
+``power_run``, ``power_from`` and ``power_to``. Their defaults give the sustained window, so
+a whole sign-off run reports sustained power and takes its IR drop at that power.
+``scripts/power_ratio.py`` (``make power-ratio``) runs the power check of each level in both
+windows, or reads run folders that you name, and composes the block.
+
+At the top, a lane counts with the power of the lane's own sign-off run if the power check
+finds one, and with nothing otherwise, in either window. The script therefore takes the
+top's own cells (``power_mw`` less ``macro_power_mw``) and adds four times the lane's
+``power_mw`` from the lane's run in the same window. The lane's run measures ``u_lane0``,
+and the four lanes are taken as equal. The judged figure is the cells of the top and its
+lanes. The SRAMs are printed beside it: each counts with its Liberty power, which falls to
+leakage while its region gate is closed, plus the fixed 2 mW that the specification sets
+for the IR drop and that the power check adds in both windows. The script fails when a run
+folder or a figure is missing, when the power check did not pass, when a run is not the
+expected testbench run and window, when the runs read different sources or layouts, or
+when the share is over 15%. It was seen to fail on a report without ``power_mw``, on a
+workload run given as the idle run, on runs of different testbench versions, on a top
+report whose macro power did not add up, and with the bar tightened to 8%.
+
+.. list-table:: Power at TT, routed lane and top
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Power (mW)
+     - Idle
+     - Sustained
+     - Share
+   * - One lane (``fec_lane``)
+     - 1.159
+     - 13.730
+     - 8.4%
+   * - Top's own cells
+     - 0.395
+     - 6.352
+     -
+   * - Cells of the top and its four lanes (judged)
+     - 5.031
+     - 61.270
+     - 8.2%
+   * - Eight SRAMs, Liberty power
+     - 1.031
+     - 49.685
+     -
+   * - Eight SRAMs, 2 mW each for the IR drop
+     - 16.0
+     - 16.0
+     -
+   * - Whole block, SRAMs and their fixed 2 mW included
+     - 22.062
+     - 126.956
+     - 17.4%
+
+Counted with the fixed 2 mW of each SRAM, which no activity moves, the whole block would
+miss 15%; without them it is at 5.5%. The figures are estimates: the SRAMs' power rests on
+the kit's abstract register-file model, glitches are not counted, and only the typical
+corner was run.
