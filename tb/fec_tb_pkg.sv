@@ -676,6 +676,11 @@ package fec_tb_pkg;
       return word;
     endfunction
 
+    // Words outside any codeword, which the lane discards before its FIFO
+    function void queue_fillers(int count);
+      repeat (count) queue.push_back(filler());
+    endfunction
+
     // Marker words with nothing after them, each cutting the codeword that the one before started
     function void queue_markers(int count);
       line_word word;

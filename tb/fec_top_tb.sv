@@ -763,6 +763,7 @@ module fec_top_tb;
     real slowest;
     realtime load_from;
     realtime load_to;
+    int dropped[4];
     sweep = '{15, 13, 11, 9, 7, 5, 3, 1, 3, 5, 7, 9, 11, 13};
     set_limits(15, 15, 15, 15);
     for (int n = 0; n < 4; n++) begin
@@ -818,6 +819,217 @@ module fec_top_tb;
       expect_register(n, LANE_STATUS, 0, $sformatf("lane %0d STATUS", n));
     end
     check_registers();
+
+    // The lane's own sign-off runs this run alone, so it also carries these checks, after the
+    // measured window
+    dropped = '{0, 0, 0, 0};
+    run_pointer_stops(dropped);
+    run_stopped_control(dropped);
+    run_lane_rx_reset(dropped);
+    run_enable_stop();
+    check_counters(1'b1, dropped);
+    run_short_core_reset();
+    run_ring_reset_values();
+  endtask
+
+  // Gaps between codewords stop the FIFO's write side at each of its 16 pointer values. A codeword
+  // moves the pointer by 34, so the stops step by 2, and a codeword cut after 33 words moves them
+  // onto the odd values. Each gap of 14 words lasts more than 16 core cycles, so a word held back
+  // in the FIFO over a gap gets its codeword dropped.
+  task automatic run_pointer_stops(inout int dropped[4]);
+    $display("workload: codewords with gaps, so that the FIFO writes stop at every pointer value");
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (k == 8) begin
+          void'(queue_custom(n, 7, 4, MUST_NOT, 33));
+          dropped[n]++;
+        end
+        queue_at_limit(n, 1);
+        lanes[n].queue_fillers(14);
+      end
+    end
+    drain();
+  endtask
+
+  // Stop every clk_rx between codewords and write a register other than CONTROL (a counter on
+  // lanes 0 and 2, STATUS on lanes 1 and 3), then CONTROL. No earlier CONTROL value is waiting, so
+  // the new one is offered at once. It must reach clk_rx by the third edge after the restart and
+  // apply to a marker on the ninth.
+  task automatic run_stopped_control(inout int dropped[4]);
+    localparam int STOPPED_CYCLES = 300;
+    realtime stop_from;
+    realtime restart[4];
+    int limits[4];
+    int id;
+    limits = '{9, 10, 11, 12};
+    stop_from = clear_of_edges($realtime + 1ns);
+    #(stop_from - $realtime);
+    $display("workload: clk_rx stopped, a write to another register and then CONTROL on every lane");
+    for (int n = 0; n < 4; n++) begin
+      restart[n] = rx_phase(n) + RX_PERIOD * ($ceil((stop_from - rx_phase(n)) / RX_PERIOD) + STOPPED_CYCLES);
+      lanes[n].pause_at = stop_from;
+      lanes[n].pause_edges = STOPPED_CYCLES;
+    end
+    for (int n = 0; n < 4; n++) begin
+      void'(ring_issue(1'b1, n, (n % 2 == 0) ? DROPPED : LANE_STATUS, 16'hFFFF));
+      if (n % 2 == 0) begin
+        dropped[n] = 0;
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      id = ring_issue(1'b1, n, CONTROL, 16'(limits[n]));
+      lanes[n].set_limit(limits[n], stop_from, restart[n] + 4 * RX_PERIOD);
+    end
+    ring_wait(id);
+    for (int n = 0; n < 4; n++) begin
+      if ($realtime > restart[n] - RX_PERIOD) begin
+        bench_error($sformatf("lane %0d: clk_rx restarted before its CONTROL write was served", n));
+      end
+    end
+
+    // A codeword whose outcome depends on the limit, then one that does not
+    for (int n = 0; n < 4; n++) begin
+      void'(queue_custom(n, 13, 1, MUST, 34, restart[n] + 7.5 * RX_PERIOD));
+      void'(queue_custom(n, 5, 2));
+    end
+    drain();
+  endtask
+
+  // Assert rst_rx0_n after word 16 of a codeword while the other lanes run on. Lane 0 drops and
+  // counts the cut codeword, sees the words around the release as in the reset_rx run, and takes
+  // the marker on the fourth edge after it.
+  task automatic run_lane_rx_reset(inout int dropped[4]);
+    codeword_record cut;
+    realtime release_time;
+    int window;
+    queue_at_limit(0, 2);
+    cut = queue_custom(0, 15, 0, MUST_NOT);
+    for (int n = 1; n < 4; n++) begin
+      queue_at_limit(n, 4);
+    end
+    while (cut.words_sent < 17) begin
+      wait_rx_edge(0, 1'b0);
+    end
+    wait_rx_edge(0, 1'b1);
+    #(0.2ns);
+    rst_rx0_n = 1'b0;
+    $display("workload: rst_rx0_n asserted at %0.1f ns in word 17 of a codeword", $realtime / 1ns);
+    window = lanes[0].add_window(cut.first_time, 1.0e12 * 1ns, MUST_NOT);
+    #(10ns);
+    wait_sent(0);
+    release_time = clear_of_edges($realtime + 5ns);
+    lanes[0].window_until[window] = release_time + RX_PERIOD;
+    queue_after_release(0, release_time);
+    queue_at_limit(0, 1);
+    #(release_time - $realtime);
+    rst_rx0_n = 1'b1;
+    drain();
+    dropped[0]++;
+    lanes[0].window_from.delete();
+    lanes[0].window_until.delete();
+    lanes[0].window_status.delete();
+  endtask
+
+  // Clear the global enable while the lanes are idle. Every lane stops at once and shows
+  // rx_stopped, discards the codeword sent meanwhile, and runs again from the first marker after
+  // the enable returns.
+  task automatic run_enable_stop();
+    int id;
+    id = ring_issue(1'b1, TOP, CONTROL, 16'h0000);
+    ring_wait(id);
+    #(150ns);
+    $display("workload: enable low, one codeword a lane that must not be taken");
+    for (int n = 0; n < 4; n++) begin
+      void'(queue_custom(n, 11, 2, MUST_NOT));
+      expect_register(n, LANE_STATUS, 1, $sformatf("lane %0d STATUS with enable low", n));
+    end
+    check_registers();
+    wait_sent();
+    id = ring_issue(1'b1, TOP, CONTROL, 16'h0002);
+    ring_wait(id);
+    #(80ns);
+    for (int n = 0; n < 4; n++) begin
+      void'(queue_custom(n, 9, 3));
+    end
+    drain();
+  endtask
+
+  // Hold rst_core_n low for 4.5 ns, above its minimum width, while lane 0 is in mid-codeword and
+  // the codewords before it are in the later stages. Every lane restarts at its next marker, and
+  // the counters count from 0, with nothing dropped.
+  task automatic run_short_core_reset();
+    codeword_record middle;
+    realtime assert_time;
+    realtime release_time;
+    int window[4];
+    set_limits(15, 15, 15, 15);
+    for (int n = 0; n < 4; n++) begin
+      queue_at_limit(n, 3);
+      if (n == 0) begin
+        middle = queue_custom(n, 9, 3);
+      end
+      queue_at_limit(n, 4);
+    end
+    while (middle.words_sent < 17) begin
+      wait_rx_edge(0, 1'b0);
+    end
+    @(posedge clk_core);
+    #(0.1ns);
+    assert_time = $realtime;
+    rst_core_n = 1'b0;
+    $display("workload: rst_core_n asserted for 4.5 ns at %0.1f ns, lane 0 in word 17", $realtime / 1ns);
+    #(core_period * 0.75);
+    for (int n = 0; n < 4; n++) begin
+      lanes[n].expected.delete();
+      lanes[n].clear_tally();
+      window[n] = lanes[n].add_window(0, 1.0e12 * 1ns, MUST_NOT);
+    end
+    release_time = clear_of_edges(assert_time + 4.5ns);
+    #(release_time - $realtime);
+    rst_core_n = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      lanes[n].window_until[window[n]] = release_time + RX_PERIOD;
+      void'(lanes[n].add_window(release_time + RX_PERIOD, release_time + 6 * RX_PERIOD, MAY));
+    end
+    drain();
+    check_counters(1'b1);
+    for (int n = 0; n < 4; n++) begin
+      lanes[n].window_from.delete();
+      lanes[n].window_until.delete();
+      lanes[n].window_status.delete();
+    end
+  endtask
+
+  // Reset the ring while CONTROL holds 15 and the counters hold counts. Afterwards CONTROL reads 14,
+  // the counters read 0, and the next codewords decode at limit 14.
+  task automatic run_ring_reset_values();
+    realtime assert_time;
+    realtime release_time;
+    assert_time = clear_of_edges($realtime + 5ns);
+    #(assert_time - $realtime);
+    rst_ring_n = 1'b0;
+    $display("workload: rst_ring_n asserted at %0.1f ns with CONTROL written and counts held", $realtime / 1ns);
+    repeat (6) @(posedge clk_ring);
+    release_time = clear_of_edges($realtime + 3ns);
+    #(release_time - $realtime);
+    rst_ring_n = 1'b1;
+    repeat (3) @(posedge clk_ring);
+    for (int n = 0; n < 4; n++) begin
+      expect_register(n, CONTROL, 14, $sformatf("lane %0d CONTROL after the ring reset", n));
+      for (int register = CODEWORDS; register <= DROPPED; register++) begin
+        expect_register(n, register, 0, $sformatf("lane %0d register %0d after the ring reset", n, register));
+      end
+    end
+    expect_register(TOP, CONTROL, 2, "top CONTROL after the ring reset");
+    check_registers();
+    for (int n = 0; n < 4; n++) begin
+      lanes[n].set_limit(14, assert_time, release_time);
+      lanes[n].clear_tally();
+      void'(queue_custom(n, 15, 0));
+      void'(queue_custom(n, 7, 4));
+    end
+    drain();
+    check_counters(1'b1);
   endtask
 
   // Low-power state with words still arriving
