@@ -32,7 +32,18 @@ core cycle, models the ring, and asserts the 94-cycle latency on every codeword.
    * - workload
      - Four lanes at line rate, 35 codewords each at 2e + E = 15, E stepping from 15 down
        to 1 and back, erased symbols corrupted. Prints the slowest lane's rate and the
-       worst latency, and reads every lane's counters at the end.
+       worst latency, and reads every lane's counters. The lane's own sign-off runs this
+       run alone, so after the measured window it also checks:
+
+       * codewords with 14-word gaps, so that the FIFO's write side stops at each of its
+         16 pointer values,
+       * a write to a counter or to STATUS and then to CONTROL while ``clk_rx`` is stopped,
+         with the new erasure limit expected on the marker 9 edges after the restart,
+       * ``rst_rx0_n`` in mid-codeword and the global enable held low,
+       * ``rst_core_n`` held low for 4.5 ns in mid-traffic, after which the counters count
+         from 0 and DROPPED reads 0,
+       * a ring reset, after which CONTROL reads 14, the counters read 0 and the next
+         codewords decode at limit 14.
    * - idle
      - The low-power state with words still arriving, entered without losing a codeword.
    * - reset_core, reset_rx, reset_ring
@@ -67,7 +78,7 @@ SOLVER_PE_COUNT = 8:
    * - Figure
      - Result
    * - Runs passing
-     - 12 of 12, 3.2 s together
+     - 12 of 12, 4.2 s together (the workload run 0.9 s)
    * - Slowest lane's rate
      - 53.139 Gb/s (at least 53.0)
    * - Worst latency
@@ -76,14 +87,20 @@ SOLVER_PE_COUNT = 8:
      - 99.8% (997 of 999)
    * - Branch coverage
      - 97.9% (321 of 328)
-   * - Mutants over all modules
-     - 30 of 30 caught (bar 26)
-   * - Mutants in control logic
-     - 16 of 20 caught (bar 14)
+   * - Top's mutants over all modules
+     - 30 of 30 caught (at least 85%)
+   * - Top's mutants in control logic
+     - 16 of 20 caught (at least 70%)
+   * - Lane's mutants over all modules
+     - 28 of 30 caught, 93.3% (at least 85%)
+   * - Lane's mutants in control logic
+     - 18 of 20 caught, 90% (at least 70%)
 
 The workload and handoff runs were also run at SOLVER_PE_COUNT = 12 (latency 60 cycles)
-and 24 (46 cycles). Every run also passes from random and all-ones start states in the
-simulator used by the sign-off command.
+and 24 (46 cycles), before the workload run gained the checks after its measured window.
+Every run also passes from random and all-ones start states in the simulator used by the
+sign-off command, on the RTL and, in each level's gate-level check, on the synthesized
+and routed netlists.
 
 Uncovered code
 --------------
@@ -99,13 +116,34 @@ out).
 Surviving mutants
 -----------------
 
-A later run of the mutant check drew one more survivor over all modules: the top node's
-CONTROL write decode with one bit of the register number stuck at 0, which also writes
-CONTROL on a clear of OVERFLOW3. The ring run now reads CONTROL back after the counter
-clears. Planted by hand, that mutant fails the ring run; the whole mutant check has not
-been rerun since.
+No survivor of either draw changes an output at ``fec_top``'s ports. Each lane survivor
+below was planted by hand in a copy of the RTL, and a digest of every ``fec_top`` output,
+taken at every clock edge, matched the unchanged design's in all 12 runs.
 
-Four control mutants survive, and none can change an output at ``fec_top``'s ports:
+In the lane's draw, over all modules:
+
+- ``lane_errata``, the write enable of Ω coefficient 8 stuck at 1 (reported at the
+  stage's reset branch). The coefficient is then also written in reset and on the edge on
+  which the Chien stage takes the result. The Chien stage takes the value from before that
+  edge, and the first step of every computation sets the coefficient without reading it.
+- ``fec_lane``, the reset term of the Chien stage's clock gate inverted. The stage's own
+  enable already holds the gate open in reset, so the gate is then open in every cycle.
+  Between codewords the stage's valid bits stay 0 and a new codeword reloads its
+  registers, so only ``pattern_data`` changes while ``pattern_valid`` is low, and the
+  buffer uses the pattern on valid words alone. The cost is clock power, which the
+  testbench cannot see.
+
+In the lane's draw, in control logic:
+
+- ``lane_erasure``, the valid term of an erasure-queue entry's value stuck at 1. The
+  entry is stored only when its write term, which keeps the valid term, is set.
+- ``lane_chien_forney``, the condition of the erasure count's load inverted. The count
+  then loads on every cycle except the one that registers the last pattern word. Its
+  source changes only on a codeword's last search word, four cycles before
+  ``pattern_last``, so the count is the same when ``pattern_last`` is high. Neither the
+  buffer nor the counters read it at any other time.
+
+In the top's draw, four control mutants survive:
 
 - ``lane_sequencer``, bit 1 of the quiet-cycle count inverted. The count then runs 2, 1,
   0, 3, 6, 5, 4, 7, 10, 9, 8, 11, 14, 13, 12, 15 and reaches 15 after 15 steps, as the
@@ -120,6 +158,14 @@ Four control mutants survive, and none can change an output at ``fec_top``'s por
   cuts the lane out and cannot see this.
 - ``lane_syndrome``, the accumulator without its reset. The accumulator is loaded on each
   codeword's first word and read only on a last word of the same codeword.
+
+An earlier draw of the top also held the top node's CONTROL write decode with one bit of
+the register number stuck at 0, which also writes CONTROL on a clear of OVERFLOW3. The
+ring run reads CONTROL back after the counter clears, and that mutant, planted by hand,
+fails it. The checks that the workload run gained were each seen to fail on the lane
+mutant they were written for, planted by hand in a copy of the RTL: the FIFO's Gray bit,
+the CONTROL re-offer on any register write, the sequencer's open flag without reset, the
+lane's ring reset, the front end's reset term and its go flag.
 
 Unit testbenches
 ================
