@@ -418,9 +418,11 @@ gating-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
 vt-mix-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
 	$(PYTHON) scripts/check_vt_mix.py --lane $(LANE_VIEWS)/6_final.v --top $(TOP_RESULTS)/6_final.v
 
-# Idle against sustained power: each level's power check in the idle and the workload window
+# Idle against sustained power: each level's power check in the idle window, against the
+# workload window of its whole sign-off run
 power-ratio:
-	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top.toml -j 4 --out $(CHECKS_DIR)/power
+	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top.toml -j 4 --out $(CHECKS_DIR)/power \
+	  --lane-workload $(SIGNOFF_RUNS)/fec_lane_full --top-workload $(SIGNOFF_RUNS)/fec_top_full
 
 layout-checks: scan-flush-lane-final scan-flush-top-final port-joins gating-final vt-mix-final flat-timing clock-check \
   power-ratio

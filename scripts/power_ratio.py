@@ -208,10 +208,11 @@ def main():
                 runs[level, window] = read_run(folder, window)
                 show_run(f"{runs[level, window]['top']} {window}", runs[level, window])
 
-            # Hold both windows of a level to the same layout and sources
-            inputs = [runs[level, window]["inputs"] for window in WINDOWS]
-            changed = sorted(path for path in set(inputs[0]) | set(inputs[1])
-                             if inputs[0].get(path) != inputs[1].get(path))
+            # Hold both windows of a level to the same layout and sources. A whole sign-off run
+            # also reads files that the power check alone does not (the GDS), so every file of
+            # the run that read fewer must be in the other, unchanged.
+            inputs = sorted((runs[level, window]["inputs"] for window in WINDOWS), key=len)
+            changed = sorted(path for path in inputs[0] if inputs[0][path] != inputs[1].get(path))
             if changed:
                 raise RunError(f"the {level}'s idle and workload runs read different files: {', '.join(changed)}")
 
