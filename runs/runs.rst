@@ -189,6 +189,46 @@ beside this table give the paths, the cause and the fix.
      - not run
      - 3,289.4
      - 07_lane_route_signoff
+   * - Clock root aim 200 ps
+     - fec_lane
+     - GDS, sign-off
+     - +54.4
+     - 0.0
+     - +16.1
+     - 0
+     - 0
+     - 6,678.0
+     - 08_top_route_signoff
+   * - First detailed route
+     - fec_top
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,159 (router)
+     - n/a
+     - 08_top_route_signoff
+   * - East SRAMs on the west ones' track phase
+     - fec_top
+     - GDS, sign-off (timing, layout, logic)
+     - +62.8
+     - 0.0
+     - −199.5 (shift)
+     - 0
+     - 0 (router)
+     - 1,847.5
+     - 08_top_route_signoff
+   * - Shift minimums, port buffers, crossings listed
+     - fec_top
+     - GDS, sign-off
+     - +94.2
+     - 0.0
+     - +14.6
+     - 0
+     - 0
+     - 1,848.4
+     - 08_top_route_signoff
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's
@@ -202,3 +242,7 @@ The lane's sign-off rows give the sign-off command's figures on extracted parasi
 over the SS, TT and FF corners, with the functional and scan shift modes apart where they
 differ. Their DRC count is the router's and the kit deck's markers beyond those that stock
 blocks also show.
+
+The top's sign-off rows give its own cells' area without the SRAMs, as the sign-off
+command counts it. Its DRC figure is the kit deck's on 167 of the die's 833 windows, which
+the command samples at the top, beyond the markers that stock blocks also show.
