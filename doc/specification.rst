@@ -1024,6 +1024,15 @@ way and the top's wire to a lane's scan pins, up to 0.5 ns, comes out of the
 slack that the other side leaves. The top's timing must therefore cover
 these paths whole, from flop to flop across both levels.
 
+The DSP inputs are the exception at the other end. The top has no register
+of ``clk_rxN``, so its budgets for ``rxN`` count from the ``clk_rxN`` pin,
+while the lane's count from the mean arrival at its rx flops, about 116 ps
+later at SS. The 100 ps minimum of ``func`` covers the gap, but the 0 ps
+minimum of ``shift`` does not, and the top can place no cell on these nets,
+which join the lane pins by abutment. The lane therefore pads its DSP inputs
+for a shift-mode minimum of 0 ps counted from its ``clk_rx`` pin, which is
+stricter than its own sign-off asks.
+
 
 Floorplan
 =========
