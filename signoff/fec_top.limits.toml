@@ -101,3 +101,8 @@ min = 53.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 94
+
+# Outline at RTL freeze: a 3:1 rectangle around four lanes at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 77651.0
