@@ -961,8 +961,10 @@ extracted figures after the first top placement.
      - Lane budget
    * - ``rx_data``, ``rx_rel``, ``rx_mark``
      - Input 600 ps max, 100 ps min
-     - The lane is flush with the south edge, so at most 10 µm of wire and
-       one buffer, 0 to 50 ps
+     - Across the port strip: the port buffer, the top's hold cells and
+       about 5 µm of wire. Up to 50 ps plus the lane's ``clk_rx``
+       insertion, because the two budgets count from different registers
+       (below)
      - Input 650 ps max, 100 ps min
    * - ``ring_in_*``
      - Input 5 ns max, 0 min
@@ -1025,21 +1027,28 @@ slack that the other side leaves. The top's timing must therefore cover
 these paths whole, from flop to flop across both levels.
 
 The DSP inputs are the exception at the other end. The top has no register
-of ``clk_rxN``, so its budgets for ``rxN`` count from the ``clk_rxN`` pin,
-while the lane's count from the mean arrival at its rx flops, about 116 ps
-later at SS. The 100 ps minimum of ``func`` covers the gap, but the 0 ps
-minimum of ``shift`` does not, and the top can place no cell on these nets,
-which join the lane pins by abutment. The lane therefore pads its DSP inputs
-for a shift-mode minimum of 0 ps counted from its ``clk_rx`` pin, which is
-stricter than its own sign-off asks.
+of ``clk_rxN``, so its budgets for ``rxN`` count from the lane's ``clk_rx``
+pin, the register that the lane's timing view shows. The lane's count from
+the mean arrival at its rx flops, about 120 ps later at SS. The top's path to
+the lane pin may therefore take 50 ps plus that insertion before the lane's
+650 ps maximum is reached. At the minimum, the 100 ps of ``func`` covers most
+of the gap and the 0 ps of ``shift`` covers none of it.
 
+That hold delay is added at the top, by its hold repair on the net between
+each port buffer and its lane pin, in the port strip (see `Floorplan`_). The
+gap comes from the top's budget, which the lane's own sign-off does not see,
+and the strip's rows put cells of the top's own on these nets, beside the
+ports. The lane pads its DSP inputs only to its own budgets, 0 ps in
+``shift`` from the mean arrival at its rx flops, so its timing view states
+the lane's own needs. Before the strip, these nets joined the lane pins by
+abutment, and the lane carried the padding counted from its pin.
 
 Floorplan
 =========
 
 The die is a 3:1 rectangle. The four lanes stand side by side along the south
-edge, west to east from ``u_lane0`` to ``u_lane3``, flush with that edge, with
-channels just under 12 µm between them and above them. The SRAMs and the top's
+edge, west to east from ``u_lane0`` to ``u_lane3``, on a 4.32 µm port strip,
+with channels just under 12 µm between them and above them. The SRAMs and the top's
 logic fill a strip along the north edge. The ring enters on the west, passes
 the lanes in order and the top node at the east end of the north strip, and
 leaves on the east.
@@ -1073,19 +1082,30 @@ the function.
        12 µm rounded down to the 0.432 µm grid, and a side margin is half a
        channel rounded up.
    * - Die height
-     - Width / 3 sets the lane's height, and the die is the lane, a 12 µm
-       channel and the 42 µm north strip: 160.920 µm, so the die is
-       482.544 × 160.920 µm (2.999:1), 77,651 µm².
+     - Width / 3 sets the lane's height, and the die is the 4.32 µm port
+       strip, the lane, a 12 µm channel and the 37.68 µm north strip:
+       160.920 µm, so the die is 482.544 × 160.920 µm (2.999:1), 77,651 µm².
+   * - Port strip
+     - Under each lane, one row holds the 122 port buffers of its DSP inputs
+       and reset in the lane's pin order, each under its lane pin, and the
+       next the ``clk_rxN`` buffer. The other rows take the top's hold cells
+       on these nets. The tap step keeps rows 2.16 µm clear of every macro,
+       and the lanes' side pins stay on the M4 tracks and the rows on row
+       pairs only at multiples of 2.16 µm, so the strip is 4.32 µm, with
+       eight 0.27 µm rows under the clear band. Its height comes out of the
+       north strip.
    * - North strip
-     - The SRAMs stand 11.964 µm above the lanes, on the strip's south edge.
-       The strip above that line is 42.036 µm tall, the macros' 33.6 µm and
-       the rest for the wires to the MAC pins.
+     - The SRAMs stand 11.976 µm above the lanes, on the strip's south edge.
+       The strip above that line is 37.704 µm tall, the macros' 33.6 µm and
+       4.1 µm for the wires to the MAC pins, which had 8.4 µm before the
+       port strip and used little of it.
    * - Logic column
      - 11.88 µm wide between the two SRAMs of a pair. It is a channel too, so
        it stays under 12 µm.
    * - Channels
-     - 11.664 µm between lanes, 6.048 µm at each side, 11.964 µm from the
-       lanes up to the SRAMs, all within the 12 µm target
+     - 11.664 µm between lanes, 6.048 µm at each side, 11.976 µm from the
+       lanes up to the SRAMs and the 4.32 µm port strip, all within the
+       12 µm target
 
 In the north strip, each lane has its SRAM pair above it, mirrored so that
 their pin edges face a logic column between them. The column holds the
@@ -1111,7 +1131,10 @@ top's M6 and M7 straps join the lanes' M5 and the SRAMs' M4 through a macro
 grid, and are fed at points on M7 that stand for the chip grid above, at a
 40 µm pitch unless integration gives another. The IR-drop limit of 3% a rail
 is shared between the levels, because their drops add. The lane's own grid
-may drop 1% and the top's 2%, counting 2 mW for each SRAM.
+may drop 1% and the top's 2%, counting 2 mW for each SRAM. Under the lanes
+the top's M5 straps stop short of the port strip, because every M5 track there
+may carry a port's wire up to its lane pin. The strip's rails are fed from
+the straps in the channels between the lanes and at the sides.
 
 
 Scan

@@ -186,7 +186,8 @@ netlists: a four-state simulation in which no MAC or ring control output is unkn
 the full reset or after each reset alone, a scan flush through every chain, the gated
 share of clk_core flops, and the SLVT share. The checks that need the routed layouts run
 with ``make layout-checks`` once both levels have a sign-off run: the scan flush on the
-routed netlists, the port-join check, flat timing and the clock targets. Their figures are
+routed netlists, the gated share and SLVT share again, flat timing, the clock targets
+and the idle-power ratio. Their figures are
 in the README with the run that gave them. Each was seen to fail on a broken input, as
 noted below.
 
@@ -198,18 +199,6 @@ with every clock at 100 MHz and ``scan_en`` high, and fails on any wrong bit at 
 output. On the routed top it links the routed lane into each copy, so all 35 chains of
 both levels are flushed together. It failed on a top netlist older than the chain report
 (chain 32 read X).
-
-Ports joined by abutment
-------------------------
-
-The 492 south ports join their lane pins by abutment, so the top has neither a buffer nor
-a wire on these nets. The sign-off command's port-buffer rule and its parasitics check
-cannot see past that, and both items stand as tool rows in ``signoff/pending``.
-``scripts/check_port_joins.py`` stands in. It confirms that each such port reaches one
-lane pin and nothing else in the routed netlist, that the port's shape overlaps that pin
-on the same layer in the routed DEF, and that inside the routed lane the pin drives one
-buffer (or, for ``clk_rx``, the tree's root). It failed on a lane netlist in which one
-input buffer was replaced by a NAND gate, and on a DEF with one port moved by 1 µm.
 
 Flat timing and clock targets
 -----------------------------
@@ -233,9 +222,8 @@ each. It fails on any negative slack, on a missing netlist or SPEF, on a SPEF of
 design, on a session that crashes or times out, and on output that it cannot read.
 Every driver whose net has a load must be annotated over its whole net. The timer's
 annotation report lists partly annotated nets only for the file read last, so the script
-reads every file a second time and collects the report after each read. The abutted
-south-port nets are counted apart and accepted (``--accept-abutted``); joining one of
-them with a 1 mΩ resistor moved the arrival at the lane's first cell by 0.4 ps.
+reads every file a second time and collects the report after each read. A net that joins
+a top port to a lane pin with no top cell or wire on it is a fault of its own class.
 
 ``scripts/clock_check.py`` loads the same design in both modes at SS and FF, removes
 every derate, and takes the late arrival of each sink's active edge, counted from the

@@ -9,9 +9,16 @@ set ::lane_count 4
 set ::channel_width 12.0
 set ::die_aspect 3.0
 
-# North strip: the SRAMs stand on its south edge, and 8.4 um above them carry the MAC pins' wires.
+# Port strip under the lanes: rows for the DSP inputs' port buffers and hold cells, above the
+# 2.16 um that the tap step keeps clear of every macro. The lanes' side pins stay on the M4
+# tracks and the rows on row pairs only at multiples of 2.16 um, so the strip is 4.32 um with
+# eight rows. It comes out of the north strip, which keeps 4.1 um above the SRAMs for the MAC
+# pins' wires.
+set ::port_strip_height 4.32
+
+# North strip: the SRAMs stand on its south edge.
 # The buffer column between the two SRAMs of a pair is a channel too, so it stays under 12 um.
-set ::north_strip_height 42.0
+set ::north_strip_height 37.68
 set ::macro_halo 2.16
 set ::buffer_column_width 11.88
 

@@ -169,13 +169,18 @@ def check_top_macros(placed, sizes, faults):
     lane_width, lane_height, _ = sizes["fec_lane"]
     sram_width, sram_height, _ = sizes["fakeregfile_128x64"]
 
-    # Lanes flush with the south edge, channels between them and at the sides
+    # Lanes in one row on the port strip, channels between them, at the sides and under them
     gaps = [lanes[0]["x"] - die[0]]
     gaps += [b["x"] - (a["x"] + lane_width) for a, b in zip(lanes, lanes[1:])]
     gaps.append(die[2] - (lanes[-1]["x"] + lane_width))
+    lane_y = lanes[0]["y"]
+    gaps.append(lane_y - die[1])
+    print(f"check_floorplan: lanes stand {lane_y - die[1]:.3f} um above the south edge")
     for lane in lanes:
-        if abs(lane["y"] - die[1]) > 1e-3:
-            faults.append(f"a lane stands at y {lane['y']}, not on the south edge")
+        if abs(lane["y"] - lane_y) > 1e-3:
+            faults.append(f"a lane stands at y {lane['y']}, not in line with lane 0 at {lane_y}")
+        if lane["y"] - die[1] < 1e-3:
+            faults.append(f"a lane stands on the south edge, with no port strip under it")
         if lane["status"] != "FIXED":
             faults.append(f"a lane is {lane['status']}, not fixed")
 
@@ -188,7 +193,7 @@ def check_top_macros(placed, sizes, faults):
             faults.append(f"SRAM at x {sram['x']:.2f} ({sram['orient']}) has its pin edge away from the buffer column")
         if partner_east:
             gaps.append(partner["x"] - (sram["x"] + sram_width))
-        gaps.append(sram["y"] - (die[1] + lane_height))
+        gaps.append(sram["y"] - (lane_y + lane_height))
         if sram["status"] != "FIXED":
             faults.append(f"SRAM at x {sram['x']:.2f} is {sram['status']}, not fixed")
     # DSP pins under their lane, MAC pins above it
@@ -211,11 +216,12 @@ def check_top_macros(placed, sizes, faults):
 
 def check_keep_outs(placed, lanes, sizes, faults):
     lane_width, lane_height, _ = sizes["fec_lane"]
+    lane_top = lanes[0]["y"] + lane_height
     placement = [box for kind, box in placed.blockages if kind == "PLACEMENT"]
     for lane in lanes:
         centre = lane["x"] + lane_width / 2
         site = [b for b in placement if b[0] < centre < b[2] and b[2] - b[0] < 10
-                and lane_height <= b[1] < lane_height + CHANNEL_LIMIT]
+                and lane_top <= b[1] < lane_top + CHANNEL_LIMIT]
         if not site:
             faults.append(f"no tap site reserved above the lane at x {lane['x']:.2f}")
     centre_x = (placed.die[0] + placed.die[2]) / 2
@@ -223,7 +229,7 @@ def check_keep_outs(placed, lanes, sizes, faults):
         faults.append("no trunk corridor reserved down the die's centre")
     first = lanes[0]["x"] + lane_width / 2
     last = lanes[-1]["x"] + lane_width / 2
-    if not [b for b in placement if b[0] <= first + 1e-3 and b[2] >= last - 1e-3 and b[1] > lane_height]:
+    if not [b for b in placement if b[0] <= first + 1e-3 and b[2] >= last - 1e-3 and b[1] > lane_top]:
         faults.append("no trunk corridor reserved along the channel above the lanes")
     layers = {kind for kind, box in placed.blockages if kind != "PLACEMENT"}
     if not {"M6", "M7"} <= layers:

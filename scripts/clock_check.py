@@ -151,7 +151,7 @@ def main():
             rows = []
             try:
                 if lines is not None:
-                    found, notes = flat_timing.load_faults(lines, args.no_top_spef, args.accept_abutted)
+                    found, notes = flat_timing.load_faults(lines, args.no_top_spef)
                     for note in notes:
                         print(f"  note: {note}")
                     rows, more = judge(lines, limits)
@@ -186,8 +186,7 @@ def main():
     if args.no_top_spef:
         print("CLOCK CHECK TRIAL: the top's parasitics were not read, so this is not a pass")
         return 2
-    accepted = ", abutted port nets accepted" if args.accept_abutted else ""
-    print(f"CLOCK CHECK PASS: {len(results)} mode and corner runs within every limit{accepted}")
+    print(f"CLOCK CHECK PASS: {len(results)} mode and corner runs within every limit")
     return 0
 
 

@@ -34,9 +34,6 @@ def common_arguments(parser, corners):
                         help="folder of fec_top.MODE.sdc")
     parser.add_argument("--extra-sdc", type=pathlib.Path, action="append", default=[],
                         help="constraints read after the mode's own, in every mode")
-    parser.add_argument("--accept-abutted", action="store_true",
-                        help="pass the nets where a top port abuts a lane pin with no top wire, which the extraction "
-                             "leaves partly annotated")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=corners, choices=sorted(PLATFORM_CORNERS))
     parser.add_argument("--threads", type=int, default=4)
@@ -163,7 +160,7 @@ def flat_session(args, inputs, liberty, mode, corner, script):
     return lines, None
 
 
-def load_faults(lines, trial, accept_abutted):
+def load_faults(lines, trial):
     """Faults of the flat load: lanes linked unlike, clocks without a reference register for their port
     budgets, and drivers without parasitics or with them on part of their net. Dangling drivers are only counted."""
     faults = []
@@ -192,8 +189,6 @@ def load_faults(lines, trial, accept_abutted):
             notes.append(f"{level}: {count} drivers without loads and without parasitics")
         elif trial and level in ("top", "boundary", "abutted"):
             notes.append(f"{text} (top parasitics not read)")
-        elif level == "abutted" and accept_abutted:
-            notes.append(f"{text}, all top ports that abut a lane pin with no top wire (accepted)")
         elif level == "abutted":
             faults.append(f"{text}, all top ports that abut a lane pin with no top wire")
         else:
@@ -203,7 +198,7 @@ def load_faults(lines, trial, accept_abutted):
 
 def judge(lines, args, result):
     """Faults of one mode and corner, with its slack and worst paths kept in result."""
-    local, notes = load_faults(lines, args.no_top_spef, args.accept_abutted)
+    local, notes = load_faults(lines, args.no_top_spef)
     for note in notes:
         print(f"  note: {note}")
     slack = {fields[1]: (float(fields[2]), float(fields[3]), int(fields[4]))
@@ -298,9 +293,7 @@ def main():
     if args.no_top_spef:
         print("FLAT TIMING TRIAL: the top's parasitics were not read, so this is not a pass")
         return 2
-    accepted = ", abutted port nets accepted" if args.accept_abutted else ""
-    print(f"FLAT TIMING PASS: {len(results)} mode and corner runs, every slack at least {args.min_slack:g} ps"
-          f"{accepted}")
+    print(f"FLAT TIMING PASS: {len(results)} mode and corner runs, every slack at least {args.min_slack:g} ps")
     return 0
 
 

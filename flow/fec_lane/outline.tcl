@@ -18,10 +18,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $::lane_utilization}]
 
-# Size the lane so that four of them, the channels and the north strip make the top's 3:1 die.
-# The die is h + c + strip tall, so h = top width / 3 - c - strip.
+# Size the lane so that four of them, the channels and both strips make the top's 3:1 die.
+# The die is the port strip, h, c and the north strip tall, so h = top width / 3 - c - both strips.
 proc lane_height {width} {
-  expr {[top_width $width] / $::die_aspect - $::channel_width - $::north_strip_height}
+  expr {[top_width $width] / $::die_aspect - $::port_strip_height - $::channel_width - $::north_strip_height}
 }
 proc lane_core_area {width} {
   set margin [expr {2 * $::lane_core_margin}]

@@ -17,6 +17,6 @@ foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
   set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports "scan_out\[$index\]"]
 }
 
-# The DSP inputs' shift minimum of 0 counts from the clk_rx pin, as the top sees it, not from the
-# lane's mean arrival. The top can add no delay on these nets, which join the lane by abutment.
-set_input_delay -clock clk_rx -min 0 [get_ports {rx_data* rx_rel* rx_mark}]
+# The DSP inputs' shift minimum of 0, from the mean arrival at the rx flops as the lane's own
+# budget counts it
+set_input_delay {*}[at_mean_arrival clk_rx] -min 0 [get_ports {rx_data* rx_rel* rx_mark}]

@@ -36,19 +36,21 @@ set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 
-# Place the lanes west to east, flush with the south edge
+# Place the lanes west to east, on the port strip along the south edge
 set lane_x {}
+set lane_y $::port_strip_height
+set lane_top [expr {$lane_y + $lane_height}]
 foreach index [lsort -integer [dict keys $lanes]] {
   set x [expr {$::edge_gap + $index * ($lane_width + $::lane_gap)}]
   dict set lane_x $index $x
-  place_macro -macro_name [[dict get $lanes $index] getName] -location [list $x 0] -orientation R0 -exact
+  place_macro -macro_name [[dict get $lanes $index] getName] -location [list $x $lane_y] -orientation R0 -exact
   [dict get $lanes $index] setPlacementStatus FIRM
 }
 
 # Stand each lane's SRAM pair on the north strip's south edge, one on each side of the lane's
 # buffer column. The west macro is mirrored so that both pin edges face the column.
 # The SRAM whose name reads high holds word bits 79:40 and goes east.
-set strip_bottom [expr {floor(($lane_height + $::channel_width) / 0.048) * 0.048}]
+set strip_bottom [expr {floor(($lane_top + $::channel_width) / 0.048) * 0.048}]
 set north_strip_bottom $strip_bottom
 dict for {index pair} $srams {
   if {[llength $pair] != 2} {
@@ -83,7 +85,7 @@ dict for {index pair} $srams {
 }
 
 # Reserve a tap site for two clock gates above each lane's north-edge centre, where its clk_core pin is
-set tap_bottom [expr {$lane_height + $::macro_halo}]
+set tap_bottom [expr {$lane_top + $::macro_halo}]
 dict for {index x} $lane_x {
   set centre [expr {$x + $lane_width / 2}]
   create_blockage -region [list [expr {$centre - $::tap_site_width / 2}] $tap_bottom \
@@ -94,7 +96,7 @@ dict for {index x} $lane_x {
 # the lanes, then along that channel to the outer taps. Buffer sites are kept free of other cells,
 # and one M7 and one M6 corridor of tracks is kept free of other wires and of the power grid.
 set trunk_x [expr {$die_width / 2}]
-set trunk_y [expr {$lane_height + $::channel_width / 2}]
+set trunk_y [expr {$lane_top + $::channel_width / 2}]
 set half [expr {$::trunk_corridor_width / 2}]
 set first_tap [expr {[dict get $lane_x 0] + $lane_width / 2}]
 set last_tap [expr {[dict get $lane_x [expr {$::lane_count - 1}]] + $lane_width / 2}]
@@ -123,7 +125,8 @@ proc place_edge_pin {port edge x} {
   place_pin -pin_name $port -layer M5 -location [list $x $y] -force_to_die_boundary
 }
 
-# South: each lane's DSP inputs, clock and reset straight under the lane's own pins
+# South: each lane's DSP inputs, clock and reset straight under the lane's own pins, so that
+# each port's buffer in the strip stands between the port and the pin
 dict for {index lane} $lanes {
   set width [bus_width rx${index}_data]
   for {set i 0} {$i < $width} {incr i} {
@@ -135,6 +138,14 @@ dict for {index lane} $lanes {
   place_edge_pin rx${index}_mark south [lane_pin_x $lane rx_mark]
   place_edge_pin clk_rx$index south [lane_pin_x $lane clk_rx]
   place_edge_pin rst_rx${index}_n south [lane_pin_x $lane rst_rx_n]
+}
+
+# Keep the grid's M5 straps out of the port strip under each lane. Every M5 track there may carry a
+# port's wire up to its buffer and on to the lane pin, and a strap ending under the lane would
+# meet its pins. The strip's rails are fed from the straps in the channels. The
+# keep-out follows the pins, which the pin placer would move out of it.
+dict for {index x} $lane_x {
+  keep_out M5 $x 0 [expr {$x + $lane_width}] $lane_y
 }
 
 # North: clk_core at the centre above the trunk, each lane's MAC outputs above its buffer column and SRAMs

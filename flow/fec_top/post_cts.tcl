@@ -113,20 +113,13 @@ source $::env(REPAIR_CONSTRAINTS)
 
 # Buffer each port that still meets logic or a lane pin straight, and keep every port buffer
 # from later repairs. Scan stitching joins the scan ports after the placer has buffered the
-# others. The south ports that abut their lane pins are left as they are.
-proc touches {a b} {
-  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
-}
+# others.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "fec_lane"
-      && [touches [$bterm getBBox] [[lindex $iterms 0] getBBox]]} {
-    continue
-  }
   set buffers {}
   foreach iterm $iterms {
     if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {

@@ -1,46 +1,96 @@
-# Before detailed placement: the south ports, then the clock trunk
-
-# Join each port that abuts a lane pin straight to that pin. The lanes stand flush with the south
-# edge and obstruct M1 to M5 over their whole area, so a port buffer beside the lane can't be
-# reached from the port under it. The lane buffers each of these inputs at its own pin.
-proc overlaps {first second} {
-  expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
-        [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}
-}
+# Before detailed placement: the south ports' buffers, then the clock trunk
 
 set block [ord::get_db_block]
-set port_buffers {}
-set abutted {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set load [lindex [$net getITerms] 0]
-  set buffer [$load getInst]
-  if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-    set lane_pins {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "fec_lane"} {
-        lappend lane_pins $iterm
-      }
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Find the lane pin that a net reaches, if it reaches one
+proc lane_pin_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fec_lane"} {
+      return $iterm
     }
-    if {[llength $lane_pins] == 1 && [overlaps [$bterm getBBox] [[lindex $lane_pins 0] getBBox]]} {
-      lappend port_buffers [$buffer getName]
-      lappend abutted [$bterm getName]
-    }
-  } elseif {[[$buffer getMaster] getName] eq "fec_lane" && [overlaps [$bterm getBBox] [$load getBBox]]} {
-    lappend abutted [$bterm getName]
   }
-}
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
+  return ""
 }
 
-# Keep repair off these nets, which have no room for a cell
-foreach name $abutted {
-  set_dont_touch [get_nets -of_objects [get_ports $name]]
+# Fixed cells of the strip's two lower rows, which the buffers must not overlap
+set ::strip_fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && [[$inst getBBox] yMin] < 2 * $::row_height} {
+    lappend ::strip_fixed [$inst getBBox]
+  }
 }
-puts "South ports: [llength $abutted] ports abut their lane pins, [llength $port_buffers] port buffers removed"
+
+# Stand a cell in the port strip with its centre under a pin, in the given row, on the first free
+# sites to the east, and fix it there
+proc place_under {inst pin row} {
+  set box [$pin getBBox]
+  set width [[$inst getMaster] getWidth]
+  set y [expr {$row * $::row_height}]
+  foreach candidate [[ord::get_db_block] getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      set strip_row $candidate
+      break
+    }
+  }
+  set site [[$strip_row getSite] getWidth]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 - $width / 2) / $site * $site}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach taken $::strip_fixed {
+      if {[$taken yMin] < $y + $::row_height && $y < [$taken yMax] && [$taken xMin] < $x + $width && $x < [$taken xMax]} {
+        set x [expr {([$taken xMax] + $site - 1) / $site * $site}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$strip_row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::strip_fixed [$inst getBBox]
+}
+
+# Move each south input's port buffer into the strip's bottom row, under the lane pin that it
+# drives, so that the buffers keep the lane's pin order
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![regexp {^(rx\d+_|rst_rx\d+_n$)} [$bterm getName]] || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [lane_pin_of [[$buffer findITerm Y] getNet]]
+  if {$pin ne "" && [llength [[[$buffer findITerm Y] getNet] getITerms]] == 2} {
+    place_under $buffer $pin 0
+    incr moved
+  }
+}
+
+# Give each lane's clk_rx its own clock buffer in the strip's second row, under the lane's pin
+set clock_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^clk_rx(\d+)$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pin [lane_pin_of $net]
+  if {$pin eq "" || [llength [$net getITerms]] != 1} {
+    utl::error FLW 181 "[$bterm getName] does not reach one lane clock pin alone"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clk_rx${index}_buffer]
+  set lane_net [odb::dbNet_create $block clk_rx${index}_lane]
+  $lane_net setSigType CLOCK
+  $pin connect $lane_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $lane_net
+  place_under $buffer $pin 1
+  incr clock_buffers
+}
+global_connect
+puts "Port strip: $moved port buffers under their lane pins, $clock_buffers clk_rx buffers"
 
 source [file join [file dirname [info script]] trunk.tcl]

@@ -2,34 +2,14 @@
 
 set block [ord::get_db_block]
 
-# Open the trunk's M6 and M7 tracks, which the floorplan kept free of the power grid
+# Open the trunk's M6 and M7 tracks and the port strip's M5, which the floorplan kept free of the
+# power grid
 foreach obstruction [$block getObstructions] {
   set layer [[[$obstruction getBBox] getTechLayer] getName]
-  if {$layer in {M6 M7}} {
+  if {$layer in {M5 M6 M7}} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-
-# Leave unrouted each net whose port abuts the lane pin that it drives. The pin shapes overlap on
-# M5, which joins them, and the lane obstructs every access to them from below M6.
-set abutted 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {[[[$iterm getInst] getMaster] getName] ne "fec_lane"} {
-    continue
-  }
-  set port [$bterm getBBox]
-  set pin [$iterm getBBox]
-  if {[$port xMin] < [$pin xMax] && [$pin xMin] < [$port xMax] && [$port yMin] < [$pin yMax] && [$pin yMin] < [$port yMax]} {
-    $net setSpecial
-    incr abutted
-  }
-}
-puts "Routing: $abutted port nets joined by abutment"
 
 # Route the trunk and the upper levels of the trees on M6 and M7. Nets at register clock pins
 # keep the signal layers.
