@@ -233,15 +233,25 @@ early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
 # Functional sign-off: lock, design, testbench, coverage and mutants
+CHECK_CORES := 6
+
 function-check:
-	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_CORES) --out $(CI_DIR)/function
 
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command
-ci: model-check function-check ci-flow equiv-lane early-lane early-top check-floorplan own-checks
-.PHONY: equiv-lane early-lane early-top function-check model-check ci
+# The README's test command. The functional checks (6 cores) and the layout's steps (8 threads,
+# one step at a time) run side by side, so the two streams fill the machine without crowding it.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: model-check function-check
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow equiv-lane early-lane early-top check-floorplan own-checks
+
+.PHONY: equiv-lane early-lane early-top function-check model-check ci ci-function ci-layout
 
 # Own checks: reset from unknown state, scan flush, gated-flop share and threshold-voltage mix
 
@@ -283,13 +293,6 @@ scan-flush-top-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
 	  --block-ports 0,8,16,24 $(CELL_MODELS) $(MACRO_LEFS) --simulator $(SIM_RUN) --threads $(SIM_THREADS) \
 	  --work $(CHECKS_DIR)/scan_flush_top_final
 
-# The south ports join their lane pins by abutment, with the lane's own input buffer behind
-# each pin. The sign-off sees no buffer at the top and no wire on these nets.
-port-joins: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
-	$(PYTHON) scripts/check_port_joins.py --top-netlist $(TOP_RESULTS)/6_final.v --top fec_top \
-	  --def $(TOP_RESULTS)/6_final.def --block-netlist $(LANE_VIEWS)/6_final.v --block fec_lane \
-	  --block-lef $(LANE_VIEWS)/fec_lane.lef
-
 gating: $(LANE_RESULTS)/3_3_place_gp.v $(TOP_RESULTS)/3_3_place_gp.v $(LANE_RESULTS)/fec_lane.lef
 	$(PYTHON) scripts/check_gating.py --lane $(LANE_RESULTS)/3_3_place_gp.v --top $(TOP_RESULTS)/3_3_place_gp.v \
 	  $(CELL_LEFS) $(MACRO_LEFS)
@@ -298,7 +301,7 @@ vt-mix: $(LANE_RESULTS)/3_3_place_gp.v $(TOP_RESULTS)/3_3_place_gp.v
 	$(PYTHON) scripts/check_vt_mix.py --lane $(LANE_RESULTS)/3_3_place_gp.v --top $(TOP_RESULTS)/3_3_place_gp.v
 
 own-checks: reset-x scan-flush-lane scan-flush-top gating vt-mix
-.PHONY: reset-x scan-flush-lane scan-flush-top scan-flush-lane-final scan-flush-top-final port-joins gating vt-mix own-checks
+.PHONY: reset-x scan-flush-lane scan-flush-top scan-flush-lane-final scan-flush-top-final gating vt-mix own-checks
 
 # Top back end: clock trunk, trees and global routing
 
@@ -392,11 +395,10 @@ signoff-lane: $(LANE_VIEWS)/fec_lane.lef
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/fec_top.toml -j $(TOP_BE_THREADS) --out $(SIGNOFF_RUNS)/fec_top_full
 
-# Flat timing and the clock targets of the top with its lanes, from both levels' sign-off runs.
-# The abutted south-port nets have no top wire; the port-join check covers them.
+# Flat timing and the clock targets of the top with its lanes, from both levels' sign-off runs
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_INPUTS := --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_full --top $(SIGNOFF_RUNS)/fec_top_full \
-  --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4 --accept-abutted
+  --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)
@@ -424,9 +426,21 @@ power-ratio:
 	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top.toml -j 4 --out $(CHECKS_DIR)/power \
 	  --lane-workload $(SIGNOFF_RUNS)/fec_lane_full --top-workload $(SIGNOFF_RUNS)/fec_top_full
 
-layout-checks: scan-flush-lane-final scan-flush-top-final port-joins gating-final vt-mix-final flat-timing clock-check \
+# What the repair and tree steps added to each level, by cause, from the stages' DEFs
+CELL_LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+CENSUS_DIR := $(CHECKS_DIR)/census
+
+repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(CENSUS_DIR)
+	$(PYTHON) scripts/repair_census.py $(addprefix $(LANE_RESULTS)/,2_floorplan.def 3_3_place_gp.def 4_cts.def \
+	  5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_lane.rst
+	$(PYTHON) scripts/repair_census.py $(addprefix $(TOP_RESULTS)/,2_floorplan.def 3_3_place_gp.def 3_place.def \
+	  4_cts.def 5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_top.rst
+
+layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
   power-ratio
 
 signoff: signoff-lane signoff-top layout-checks
 
-.PHONY: signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+.PHONY: repair-census signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
