@@ -12,6 +12,9 @@ PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_E
 # Layout scripts of our own, in OpenROAD's Tcl
 LAYOUT_TCL = $(PNR_EXE) -exit -no_splash
 
+# Settings of the router that OpenROAD has no command for, read by the flow's hooks
+export LAYOUT_SETTINGS := $(TOOLS_DIR)/layout_settings.tcl
+
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = eqcheck
