@@ -346,7 +346,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_DIR)/grt.stamp: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
 	  $(TOP_HOOKS)/pre_global_route.tcl $(TOP_HOOKS)/post_global_route.tcl $(TOP_CLOCK_REPORT) \
-	  $(TOP_LANE_VIEW_FILES) --text "$(TOP_BE_SETTINGS)"
+	  $(TOP_LANE_VIEW_FILES) $(LAYOUT_SETTINGS) --text "$(TOP_BE_SETTINGS)"
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_DIR)/grt.stamp
 	$(TOP_BE_FLOW) do-5_1_grt

@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Settings of the router that OpenROAD has no command for, from the file that the make include names
+source $::env(LAYOUT_SETTINGS)
+
 # Open the trunk's M6 and M7 tracks and the port strip's M5, which the floorplan kept free of the
 # power grid
 foreach obstruction [$block getObstructions] {
