@@ -1191,29 +1191,46 @@ Sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 16 18 18 16 32
 
    * - Level
-     - Planned
+     - First estimate
+     - Corrected plan
+     - Ceiling in the sign-off limits
      - Main contents
    * - ``fec_lane``
+     - 27,000 cells
+     - 42,000 cells
      - 54,000 cells
      - Decode pipeline at P = 8, front end, FIFO, ring node
    * - ``fec_top``
      - 10,000 cells of its own
+     - 10,000 cells of its own
+     - 20,000 cells
      - Four lane buffers of about 1,500 each, ring node, trunk control,
        resets
+   * - Block
+     - About 118,000 cells
+     - About 178,000 cells
+     - 236,000 cells
+     - Four lanes and the top
    * - SRAMs
      - 8
+     - 8
+     -
      - ``fakeregfile_128x64``, two a lane
+
+The plan counts synthesized cells. Placement, the clock trees and repair add to them, so
+the routed counts are higher (see the README for the measured figures).
 
 The lane was first planned at 27,000 cells. The first synthesis gave 42,726
 cells and 5,730 µm² at P = 12, close to the 40,000 that the design review had
 estimated from the multiplier and inverter counts. The solver is the only unit
 that P sizes. It is 7,342 cells at P = 12, 11,286 at P = 24 and 5,874 at P = 8,
 so P = 8 is the value nearest the plan and is the default. The lane stays over
-the plan at P = 8, so the planned size was corrected to 54,000 cells in the
-lane's sign-off limits, and the function was kept.
+the plan at P = 8, so the planned size was corrected to 42,000 cells, the
+first synthesis at P = 8 rounded up, and the function was kept. The lane's
+sign-off limits hold 54,000 cells as the ceiling.
 
 .. list-table:: Lane cells by unit after the first synthesis, P = 8
    :header-rows: 1
