@@ -392,8 +392,11 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 signoff-lane: $(LANE_VIEWS)/fec_lane.lef
 	signoff run signoff/fec_lane.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_full
 
+# The top's run reads the lane's, so it follows it, on more cores: its DRC is most of it
+SIGNOFF_TOP_CORES := 10
+
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/fec_top.toml -j $(TOP_BE_THREADS) --out $(SIGNOFF_RUNS)/fec_top_full
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_full
 
 # Flat timing and the clock targets of the top with its lanes, from both levels' sign-off runs
 FLAT_DIR := $(CHECKS_DIR)/flat

@@ -21,6 +21,8 @@ UNITS = [
     ("ring", r"(^|/)u_ring(_node)?[/.]", "#bcbd22"),
     ("buffer", r"(^|/)u_buffer\d[/.]", "#17becf"),
     ("trunk", r"(^|/)u_trunk[/.]", "#000000"),
+    ("port_buffer", r"^(input\d+|clk_rx\d+_buffer)$", "#ff00ff"),
+    ("hold", r"(^|/)hold\d+$", "#ffd700"),
     ("other", r".", "#b0b0b0"),
 ]
 MACRO_COLOUR = "#404040"
@@ -60,6 +62,8 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--height", type=int, default=400)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this part of the die, in microns")
     args = parser.parse_args()
 
     for path in [args.def_file, *args.lef]:
@@ -122,7 +126,10 @@ def main():
         properties.dither_pattern = 1 if properties.source_layer == layout.get_info(die_layer).layer else 0
         node.next()
     view.max_hier()
-    view.zoom_fit()
+    if args.window:
+        view.zoom_box(db.DBox(*args.window))
+    else:
+        view.zoom_fit()
     args.out.parent.mkdir(parents=True, exist_ok=True)
     view.save_image(str(args.out), args.width, args.height)
     print(f"layout_picture: wrote {args.out}")
