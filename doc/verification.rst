@@ -212,9 +212,14 @@ instance. Each mode and corner runs in a session of its own, with that corner's 
 RVT libraries and the SRAM's view, because several loaded corners mix their clock
 latencies. The constraints are the top's own for the mode, with every clock propagated,
 and ``constraints/fec_top.flat.sdc``, which bounds the lanes' crossings between
-``clk_ring`` and ``clk_rxN`` as the lane's own constraints do. Note that the register from
-which the port budgets count is chosen here among the registers of both levels, so the
-top's port budgets differ slightly from those of its own sign-off.
+``clk_ring`` and ``clk_rxN`` as the lane's own constraints do. The top's port budgets
+count from the mean arrival at the top's own registers, as in its own sign-off, where the
+lanes are blocks whose pins do not enter the mean. For ``clk_rxN``, which has no register
+at the top, the lanes' rx flops stand in. Counted instead from the mean over both levels,
+which the lanes' flops pull about 35 ps later at FF, the MAC outputs missed hold by 1.5 ps
+at FF (``mac0_erase_count[1]``). The MAC's clock must therefore be balanced to the top's
+output registers, as the integration notes say. The scripts fail if this narrowing is not
+in place.
 
 ``scripts/flat_timing.py`` reports the worst setup and hold slack, the total negative
 slack and the failing endpoints in both modes at SS, TT and FF, with the worst path of

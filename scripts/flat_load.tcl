@@ -135,6 +135,54 @@ dict for {key count} $counts {
   puts "FLAT annotation $key $count"
 }
 
+# Count the top's port budgets from the top's own registers, as its own sign-off does, where the
+# lanes are blocks whose pins are no sinks of the mean. The constraints source the helper that
+# measures the mean, so the filter goes in each time that it is read. A clock with no register
+# at the top (clk_rxN) keeps the lanes' registers. The helper's measuring procedure differs by
+# tool: one gives {corner {pin latency}} for a clock, the other {clock {pin corners}} for all.
+proc top_own {pins} {
+  dict filter $pins script {pin value} {expr {![string match u_lane* [get_full_name $pin]]}}
+}
+proc own_level_sinks {clock} {
+  set found [::clock_arrival::all_level_sinks $clock]
+  set own {}
+  dict for {corner pins} $found {
+    set kept [top_own $pins]
+    if {[dict size $kept]} {
+      dict set own $corner $kept
+    }
+  }
+  expr {[dict size $own] ? $own : $found}
+}
+proc own_level_latencies {args} {
+  set found [::clock_arrival::all_level_latencies {*}$args]
+  dict for {clock pins} $found {
+    set kept [top_own $pins]
+    if {[dict size $kept]} {
+      dict set found $clock $kept
+    }
+  }
+  return $found
+}
+proc narrow_mean_sinks {command code result operation} {
+  if {![string match */sdc.tcl [lindex $command end]]} {
+    return
+  }
+  foreach name {sinks latencies} {
+    if {[info procs ::clock_arrival::$name] eq ""} {
+      continue
+    }
+    if {[info commands ::clock_arrival::all_level_$name] ne ""} {
+      rename ::clock_arrival::all_level_$name {}
+    }
+    rename ::clock_arrival::$name ::clock_arrival::all_level_$name
+    interp alias {} ::clock_arrival::$name {} own_level_$name
+    puts "FLAT port budgets count from the top's own registers"
+    return
+  }
+}
+trace add execution source leave narrow_mean_sinks
+
 # Read the mode's constraints. The flag has the port budgets count from the trees' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -165,6 +165,8 @@ def load_faults(lines, trial):
     budgets, and drivers without parasitics or with them on part of their net. Dangling drivers are only counted."""
     faults = []
     notes = []
+    if ["port", "budgets", "count", "from", "the", "top's", "own", "registers"] not in lines:
+        faults.append("the port budgets were not narrowed to the top's own registers")
     references = [fields[1:] for fields in lines if fields[0] == "reference"]
     if not references:
         faults.append("no clock was defined")
