@@ -218,7 +218,7 @@ lanes are blocks whose pins do not enter the mean. For ``clk_rxN``, which has no
 at the top, the lanes' rx flops stand in. Counted instead from the mean over both levels,
 which the lanes' flops pull about 35 ps later at FF, the MAC outputs missed hold by 1.5 ps
 at FF (``mac0_erase_count[1]``). The MAC's clock must therefore be balanced to the top's
-output registers, as the integration notes say. The scripts fail if this narrowing is not
+output registers. The scripts fail if this narrowing is not
 in place.
 
 ``scripts/flat_timing.py`` reports the worst setup and hold slack, the total negative
