@@ -1131,10 +1131,12 @@ top's M6 and M7 straps join the lanes' M5 and the SRAMs' M4 through a macro
 grid, and are fed at points on M7 that stand for the chip grid above, at a
 40 µm pitch unless integration gives another. The IR-drop limit of 3% a rail
 is shared between the levels, because their drops add. The lane's own grid
-may drop 1% and the top's 2%, counting 2 mW for each SRAM. Under the lanes
-the top's M5 straps stop short of the port strip, because every M5 track there
-may carry a port's wire up to its lane pin. The strip's rails are fed from
-the straps in the channels between the lanes and at the sides.
+may drop 1% and the top's 2%, counting 2 mW for each SRAM. In the port strip
+the top's M5 straps keep off a 0.4 µm column at each south pin, which carries
+that port's wire to its buffer and on to the lane pin, and off the clear band
+under the lane. The straps between the columns feed the strip's rails. Fed
+from the channels alone, the rails dropped 1.93% at their midpoints, 54 µm
+from the nearest strap, against the top's 2%.
 
 
 Scan

@@ -140,12 +140,22 @@ dict for {index lane} $lanes {
   place_edge_pin rst_rx${index}_n south [lane_pin_x $lane rst_rx_n]
 }
 
-# Keep the grid's M5 straps out of the port strip under each lane. Every M5 track there may carry a
-# port's wire up to its buffer and on to the lane pin, and a strap ending under the lane would
-# meet its pins. The strip's rails are fed from the straps in the channels. The
-# keep-out follows the pins, which the pin placer would move out of it.
-dict for {index x} $lane_x {
-  keep_out M5 $x 0 [expr {$x + $lane_width}] $lane_y
+# Keep the grid's M5 straps off the port wires in the strip under each lane: off the clear band
+# below the lane, so that no strap meets the lane's edge, and off a column 0.4 um wide at each
+# south pin, which carries the port's wire up to its buffer and on to the lane pin. The straps
+# between the columns feed the strip's rails, whose midpoints lie 54 um from the channels.
+# The keep-out follows the pins, which the pin placer would move out of it.
+set strip_rows_top [expr {$lane_y - $::macro_halo}]
+dict for {index lane} $lanes {
+  set x [dict get $lane_x $index]
+  keep_out M5 $x $strip_rows_top [expr {$x + $lane_width}] $lane_y
+  foreach mterm [[$lane getMaster] getMTerms] {
+    set box [$mterm getBBox]
+    if {[$box yMin] == 0 && [$mterm getSigType] ne "POWER" && [$mterm getSigType] ne "GROUND"} {
+      set pin_x [lane_pin_x $lane [$mterm getName]]
+      keep_out M5 [expr {$pin_x - 0.2}] 0 [expr {$pin_x + 0.2}] $strip_rows_top
+    }
+  }
 }
 
 # North: clk_core at the centre above the trunk, each lane's MAC outputs above its buffer column and SRAMs
