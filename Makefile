@@ -232,26 +232,32 @@ early-lane: place-lane
 early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
-# Functional sign-off: lock, design, testbench, coverage and mutants
-CHECK_CORES := 6
+# Functional sign-off: lock, design and testbench, coverage, and mutants, each a run of its own so
+# that they can go side by side
+function-bench:
+	signoff run signoff/fec_top.toml --only lock,design,bench -j 2 --out $(CI_DIR)/bench
 
-function-check:
-	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_CORES) --out $(CI_DIR)/function
+function-coverage:
+	signoff run signoff/fec_top.toml --only coverage -j 1 --out $(CI_DIR)/coverage
+
+function-mutants:
+	signoff run signoff/fec_top.toml --only mutants -j 4 --out $(CI_DIR)/mutants
+
+function-check: function-bench function-coverage function-mutants
 
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command. The functional checks (6 cores) and the layout's steps (8 threads,
-# one step at a time) run side by side, so the two streams fill the machine without crowding it.
+# The README's test command. The three functional runs (7 cores together) and the layout's steps
+# (8 threads, one step at a time) go side by side, so that they fill the machine without crowding it.
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
-
-ci-function: model-check function-check
+	$(MAKE) -j 5 model-check function-bench function-coverage function-mutants ci-layout
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow equiv-lane early-lane early-top check-floorplan own-checks
 
-.PHONY: equiv-lane early-lane early-top function-check model-check ci ci-function ci-layout
+.PHONY: equiv-lane early-lane early-top function-bench function-coverage function-mutants function-check model-check \
+  ci ci-layout
 
 # Own checks: reset from unknown state, scan flush, gated-flop share and threshold-voltage mix
 
