@@ -453,3 +453,63 @@ layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-f
 signoff: signoff-lane signoff-top layout-checks
 
 .PHONY: repair-census signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+
+# Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
+# lanes and SRAMs by their views of that corner
+TOP_VIEWS := $(TOP_DIR)/views
+SRAM_TYP_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(TOP_DIR)/views.stamp: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(PROJECT_DIR)/flow/views.tcl $(TOP_LANE_VIEW_FILES) \
+	  $(LANE_VIEWS)/fec_lane_typ.lib --text "$(TOP_BE_SETTINGS)"
+
+$(TOP_VIEWS)/fec_top.lef: $(TOP_DIR)/views.stamp
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_BE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_SDC) \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/fec_lane_typ.lib $(SRAM_TYP_LIB)' \
+	    > $(TOP_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+views-top: $(TOP_VIEWS)/fec_top.lef
+
+# Pin order of each level, from its routed DEF and functional constraints, committed in doc/
+PIN_ORDERS := $(PROJECT_DIR)/doc/pin_order_fec_lane.rst $(PROJECT_DIR)/doc/pin_order_fec_top.rst
+
+$(PROJECT_DIR)/doc/pin_order_fec_lane.rst: $(LANE_RESULTS)/6_final.gds $(LANE_SDC) scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(LANE_RESULTS)/6_final.def --level fec_lane --sdc constraints/fec_lane.func.sdc \
+	  --out $@ --csv $(BUILD)/pin_order_fec_lane.csv
+
+$(PROJECT_DIR)/doc/pin_order_fec_top.rst: $(TOP_RESULTS)/6_final.gds $(TOP_SDC) scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(TOP_RESULTS)/6_final.def --level fec_top --sdc constraints/fec_top.func.sdc \
+	  --out $@ --csv $(BUILD)/pin_order_fec_top.csv
+
+pin-order: $(PIN_ORDERS)
+
+# The hand-off set of both levels, from the signed-off databases and the whole sign-off runs'
+# extraction: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode,
+# the pin orders and the trunk plan
+HANDOFF := $(BUILD)/handoff
+SPEF_CORNERS := SS TT FF
+
+handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef pin-order
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fec_lane $(HANDOFF)/fec_top
+	cp $(LANE_VIEWS)/6_final.gds $(HANDOFF)/fec_lane/fec_lane.gds
+	cp $(LANE_VIEWS)/6_final.v $(HANDOFF)/fec_lane/fec_lane.v
+	cp $(LANE_VIEWS)/fec_lane.lef $(addprefix $(LANE_VIEWS)/fec_lane_,$(addsuffix .lib,$(VIEW_CORNERS))) $(HANDOFF)/fec_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/fec_top/fec_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/fec_top/fec_top.v
+	cp $(TOP_VIEWS)/fec_top.lef $(addprefix $(TOP_VIEWS)/fec_top_,$(addsuffix .lib,$(VIEW_CORNERS))) $(HANDOFF)/fec_top/
+	for level in fec_lane fec_top; do \
+	  for corner in $(SPEF_CORNERS); do \
+	    cp $(SIGNOFF_RUNS)/$${level}_full/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp doc/pin_order_$$level.rst $(BUILD)/pin_order_$$level.csv $(HANDOFF)/$$level/; \
+	done
+	cp runs/trunk_plan.rst $(HANDOFF)/fec_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}' | tee MANIFEST
+
+.PHONY: views-top pin-order handoff
