@@ -235,21 +235,22 @@ early-top: synth-top
 # Functional sign-off: lock, design and testbench, coverage, and mutants, each a run of its own so
 # that they can go side by side
 function-bench:
-	signoff run signoff/fec_top.toml --only lock,design,bench -j 2 --out $(CI_DIR)/bench
+	signoff run signoff/fec_top.toml --only lock,design,bench -j 1 --out $(CI_DIR)/bench
 
 function-coverage:
-	signoff run signoff/fec_top.toml --only coverage -j 1 --out $(CI_DIR)/coverage
+	signoff run signoff/fec_top.toml --only coverage -j 2 --out $(CI_DIR)/coverage
 
 function-mutants:
-	signoff run signoff/fec_top.toml --only mutants -j 4 --out $(CI_DIR)/mutants
+	signoff run signoff/fec_top.toml --only mutants -j 6 --out $(CI_DIR)/mutants
 
 function-check: function-bench function-coverage function-mutants
 
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command. The three functional runs (7 cores together) and the layout's steps
-# (8 threads, one step at a time) go side by side, so that they fill the machine without crowding it.
+# The README's test command. The three functional runs (9 cores together) and the layout's steps
+# (8 threads, one step at a time, about 8 minutes) go side by side. The mutants take longest, so
+# they get the most cores.
 ci:
 	$(MAKE) -j 5 model-check function-bench function-coverage function-mutants ci-layout
 
@@ -450,7 +451,7 @@ repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
   power-ratio
 
-signoff: signoff-lane signoff-top layout-checks
+signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan
 
 .PHONY: repair-census signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
