@@ -232,32 +232,28 @@ early-lane: place-lane
 early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
-# Functional sign-off: lock, design and testbench, coverage, and mutants, each a run of its own so
-# that they can go side by side
+# Functional sign-off in two runs side by side: lock, design, testbench and mutants, which draw on
+# the testbench's build, and coverage, which builds its own
 function-bench:
-	signoff run signoff/fec_top.toml --only lock,design,bench -j 1 --out $(CI_DIR)/bench
+	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/bench
 
 function-coverage:
 	signoff run signoff/fec_top.toml --only coverage -j 2 --out $(CI_DIR)/coverage
 
-function-mutants:
-	signoff run signoff/fec_top.toml --only mutants -j 6 --out $(CI_DIR)/mutants
-
-function-check: function-bench function-coverage function-mutants
+function-check: function-bench function-coverage
 
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command. The three functional runs (9 cores together) and the layout's steps
-# (8 threads, one step at a time, about 8 minutes) go side by side. The mutants take longest, so
-# they get the most cores.
+# The README's test command. The two functional runs (8 cores together) and the layout's steps
+# (8 threads, one step at a time, about 8 minutes) go side by side.
 ci:
-	$(MAKE) -j 5 model-check function-bench function-coverage function-mutants ci-layout
+	$(MAKE) -j 4 model-check function-bench function-coverage ci-layout
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow equiv-lane early-lane early-top check-floorplan own-checks
 
-.PHONY: equiv-lane early-lane early-top function-bench function-coverage function-mutants function-check model-check \
+.PHONY: equiv-lane early-lane early-top function-bench function-coverage function-check model-check \
   ci ci-layout
 
 # Own checks: reset from unknown state, scan flush, gated-flop share and threshold-voltage mix
