@@ -232,8 +232,8 @@ early-lane: place-lane
 early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(TOP_NETLIST) --out $(CI_DIR)/early_top
 
-# Functional sign-off in two runs side by side: lock, design, testbench and mutants, which draw on
-# the testbench's build, and coverage, which builds its own
+# Functional sign-off in two runs side by side: lock, design, testbench and mutants in one, and
+# coverage in the other
 function-bench:
 	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/bench
 
