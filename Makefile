@@ -490,7 +490,7 @@ pin-order: $(PIN_ORDERS)
 HANDOFF := $(BUILD)/handoff
 SPEF_CORNERS := SS TT FF
 
-handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef pin-order
+handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/fec_lane $(HANDOFF)/fec_top
 	cp $(LANE_VIEWS)/6_final.gds $(HANDOFF)/fec_lane/fec_lane.gds
@@ -504,8 +504,11 @@ handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef pin-order
 	    cp $(SIGNOFF_RUNS)/$${level}_full/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  cp doc/pin_order_$$level.rst $(BUILD)/pin_order_$$level.csv $(HANDOFF)/$$level/; \
 	done
+	$(PYTHON) scripts/pin_order.py --def $(LANE_RESULTS)/6_final.def --level fec_lane --sdc constraints/fec_lane.func.sdc \
+	  --out $(HANDOFF)/fec_lane/pin_order_fec_lane.rst --csv $(HANDOFF)/fec_lane/pin_order_fec_lane.csv
+	$(PYTHON) scripts/pin_order.py --def $(TOP_RESULTS)/6_final.def --level fec_top --sdc constraints/fec_top.func.sdc \
+	  --out $(HANDOFF)/fec_top/pin_order_fec_top.rst --csv $(HANDOFF)/fec_top/pin_order_fec_top.csv
 	cp runs/trunk_plan.rst $(HANDOFF)/fec_top/
 	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}' | tee MANIFEST
 
