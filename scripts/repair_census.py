@@ -330,8 +330,11 @@ class Netlist:
                 if sink == "PIN":
                     found.add((None, "shift" if pin.startswith("scan") else "functional"))
                 elif self.is_macro(sink):
+                    # A block's timing view holds no mode, so its data pins are timed in both
                     clock = self.macro_pin_clock(sink, pin)
-                    found.add((clock, "shift" if clock is None else "functional"))
+                    found.add((clock, "shift"))
+                    if clock is not None:
+                        found.add((clock, "functional"))
                 elif self.master(sink)["clock_pins"]:
                     if pin in self.master(sink)["clock_pins"]:
                         found.add((f"clock pin of {sink}", "functional"))
