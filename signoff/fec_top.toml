@@ -64,6 +64,38 @@ power_from = "load_from_ns"
 power_to = "load_to_ns"
 
 [power]
+# Feed the grid at the chip grid's points, 40 um apart each way on the M7 strap of each net
+# nearest the point, as the specification (Layers and power) takes it. These are the points that
+# flow/fec_top/supply_feeds.tcl lists in the top's reports; list them again here if the M7
+# straps move.
+sources.VDD = [
+  ["M7", 21.360, 20.000], ["M7", 21.360, 60.000], ["M7", 21.360, 100.000], ["M7", 21.360, 140.000],
+  ["M7", 61.296, 20.000], ["M7", 61.296, 60.000], ["M7", 61.296, 100.000], ["M7", 61.296, 140.000],
+  ["M7", 101.232, 20.000], ["M7", 101.232, 60.000], ["M7", 101.232, 100.000], ["M7", 101.232, 140.000],
+  ["M7", 141.168, 20.000], ["M7", 141.168, 60.000], ["M7", 141.168, 100.000], ["M7", 141.168, 140.000],
+  ["M7", 181.104, 20.000], ["M7", 181.104, 60.000], ["M7", 181.104, 100.000], ["M7", 181.104, 140.000],
+  ["M7", 221.040, 20.000], ["M7", 221.040, 60.000], ["M7", 221.040, 100.000], ["M7", 221.040, 140.000],
+  ["M7", 260.976, 20.000], ["M7", 260.976, 60.000], ["M7", 260.976, 100.000], ["M7", 260.976, 140.000],
+  ["M7", 300.912, 20.000], ["M7", 300.912, 60.000], ["M7", 300.912, 100.000], ["M7", 300.912, 140.000],
+  ["M7", 340.848, 20.000], ["M7", 340.848, 60.000], ["M7", 340.848, 100.000], ["M7", 340.848, 140.000],
+  ["M7", 380.784, 20.000], ["M7", 380.784, 60.000], ["M7", 380.784, 100.000], ["M7", 380.784, 140.000],
+  ["M7", 420.720, 20.000], ["M7", 420.720, 60.000], ["M7", 420.720, 100.000], ["M7", 420.720, 140.000],
+  ["M7", 460.656, 20.000], ["M7", 460.656, 60.000], ["M7", 460.656, 100.000], ["M7", 460.656, 140.000],
+]
+sources.VSS = [
+  ["M7", 20.976, 20.000], ["M7", 20.976, 60.000], ["M7", 20.976, 100.000], ["M7", 20.976, 140.000],
+  ["M7", 60.912, 20.000], ["M7", 60.912, 60.000], ["M7", 60.912, 100.000], ["M7", 60.912, 140.000],
+  ["M7", 100.848, 20.000], ["M7", 100.848, 60.000], ["M7", 100.848, 100.000], ["M7", 100.848, 140.000],
+  ["M7", 140.784, 20.000], ["M7", 140.784, 60.000], ["M7", 140.784, 100.000], ["M7", 140.784, 140.000],
+  ["M7", 180.720, 20.000], ["M7", 180.720, 60.000], ["M7", 180.720, 100.000], ["M7", 180.720, 140.000],
+  ["M7", 220.656, 20.000], ["M7", 220.656, 60.000], ["M7", 220.656, 100.000], ["M7", 220.656, 140.000],
+  ["M7", 260.592, 20.000], ["M7", 260.592, 60.000], ["M7", 260.592, 100.000], ["M7", 260.592, 140.000],
+  ["M7", 300.528, 20.000], ["M7", 300.528, 60.000], ["M7", 300.528, 100.000], ["M7", 300.528, 140.000],
+  ["M7", 340.464, 20.000], ["M7", 340.464, 60.000], ["M7", 340.464, 100.000], ["M7", 340.464, 140.000],
+  ["M7", 380.400, 20.000], ["M7", 380.400, 60.000], ["M7", 380.400, 100.000], ["M7", 380.400, 140.000],
+  ["M7", 420.336, 20.000], ["M7", 420.336, 60.000], ["M7", 420.336, 100.000], ["M7", 420.336, 140.000],
+  ["M7", 460.272, 20.000], ["M7", 460.272, 60.000], ["M7", 460.272, 100.000], ["M7", 460.272, 140.000],
+]
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
