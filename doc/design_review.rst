@@ -4,7 +4,8 @@ Shiprock-FEC design review
 
 The plan was reviewed twice against the requirements. Each finding below was
 shown with a failing case, and "Shiprock-FEC specification" carries the fix.
-R1 to R10 come from the first review and R11 to R14 from the second.
+R1 to R10 come from the first review, R11 to R14 from the second, and R15 to R18 from a
+review of the port strip under the lanes.
 
 The last column names what covers each case. Bench runs are the runs of the
 top-level testbench, selected by name: ``workload``, ``idle``,
@@ -181,3 +182,42 @@ for insertion, skew and power, which are not written yet.
        L > (15 − E)/2, deg σ ≠ L, or the root count ≠ L + E.
      - Bench run ``uncorrectable``. Reference model self-test.
        ``lane_solver_tb`` (the E = 13 case) and ``lane_chien_forney_tb``.
+   * - R15
+     - The top's path from a DSP port to its lane pin must hold the lane's clk_rx
+       insertion for the shift mode's 0 ps minimum, and stay within 50 ps plus that
+       insertion for the lane's 650 ps maximum in ``func``. At SS with 5% OCV and 120 ps
+       of insertion that leaves about 30 ps between the two, and about 12 ps at the
+       plan's 300 ps cap.
+     - high
+     - None to the design. The top's sign-off times these paths against the lane's
+       timing view, not against the split of the budget, and measures +519.6 ps of setup
+       (func, SS) and +19.3 ps of hold (shift, FF) at the lane pins, with clk_rx
+       insertion at 130.6 to 137.0 ps, far under the cap. Open: restating the lane's
+       DSP-input maximum in the specification with room for the pad.
+     - Top sign-off (timing at the lane pins), flat timing. Port strip record.
+   * - R16
+     - The DSP budgets count from the lane's clk_rx pin, which the strip's clock buffer
+       delays by 15 ps at FF from the die's pin. A DSP that launches against the die's
+       pin sees its hold margin at the lane pins 15 ps smaller.
+     - medium
+     - None. The budgets count from the clock's mean arrival at the registers, as the
+       specification (Port budgets) states, and the measured hold margin at the lane pins
+       in ``shift`` at FF, +19.3 ps, covers the buffer.
+     - Top sign-off. Port strip record.
+   * - R17
+     - The strip's M5 straps stop at the clear band under the lanes, so if no M6 strap
+       crosses the strip they feed nothing, and the rails' 1.93% returns.
+     - medium
+     - Not a fault: the top's M6 straps run across the whole die at a 5.4 µm pitch from
+       0.513 µm, so one crosses the strip's rows, and the strip's worst drop is 4.9 mV
+       with the grid fed at 40 µm points.
+     - Top sign-off (IR). Closure record (feed points).
+   * - R18
+     - The specification's die-height row counted a 12 µm channel and a 37.68 µm north
+       strip, while its channel and north-strip rows gave 11.976 and 37.704 µm. A script
+       that uses 12 µm puts the SRAMs half an M4 track off.
+     - low
+     - The rows now give the channel and strip as placed, with the SRAMs snapped down to
+       the 0.048 µm grid; the floorplan script snaps them so.
+     - Floorplan check (channels 11.976 µm).
+

@@ -873,7 +873,13 @@ Exit
      - P(−1), rel(−1), word-seen flag, marker and stop logic, ``rx_stopped``
 
 The idle cell power must be at most 15% of the power under full load, and at
-least 90% of the ``clk_core`` flops must be behind a gate.
+least 90% of the ``clk_core`` flops must be behind a gate. A flop counts as
+gated when any gate on its clock path can stop it, so the lane gate at the tap
+counts for every flop of its lane. That share is the one judged, because the
+low-power state stops a lane's whole ``clk_core`` at that gate, which is what
+the idle power limit rests on. The stage gates alone, which close between
+codewords while the lane runs, cover a smaller share of the lane's flops, and
+it is reported beside the judged one.
 
 
 Resets
@@ -1083,8 +1089,10 @@ the function.
        channel rounded up.
    * - Die height
      - Width / 3 sets the lane's height, and the die is the 4.32 µm port
-       strip, the lane, a 12 µm channel and the 37.68 µm north strip:
+       strip, the lane, a 12 µm channel and a 37.68 µm north strip:
        160.920 µm, so the die is 482.544 × 160.920 µm (2.999:1), 77,651 µm².
+       The SRAMs snap down to the 0.048 µm grid, so the channel as placed
+       is 11.976 µm and the north strip 37.704 µm.
    * - Port strip
      - Under each lane, one row holds the 122 port buffers of its DSP inputs
        and reset in the lane's pin order, each under its lane pin, and the

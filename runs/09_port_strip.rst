@@ -17,7 +17,8 @@ strip, so the die keeps its 482.544 × 160.920 µm. Under each lane, the placer'
 of every DSP input and reset is fixed in the strip's bottom row below its lane pin, in the
 lane's pin order, and each ``clk_rxN`` gets a ``BUFx6f`` of its own in the next row. The top's
 M5 straps stay out of the strip under the lanes, where every M5 track may carry a port's wire.
-The strip's rails are fed from the straps in the channels, and the top's IR drop still passes.
+The grid's M5 straps keep off a 0.4 µm column at each south pin, where the port's wire runs,
+and off the clear band under the lane; the straps between the columns feed the strip's rails.
 
 .. image:: pictures/fec_top_port_strip.png
    :width: 700
@@ -60,13 +61,17 @@ Attempts that failed
      - Repair after global routing added 1,837 buffers and resized 915 drivers on the 1,889
        nets into and over the lanes (``RSZ-9972``), which no limit asks for
      - The cures are turned off in the tools' settings; that repair then found no fault
+   * - M5 kept off the whole strip under the lanes, rails fed from the channels
+     - The top's IR check: ``drop/VDD: 1.9339 % (at most 2), 13.5 mV at clk_rx2_buffer
+       (301.536, 0.27)``, the rails' midpoint 54 µm from the nearest strap
+     - Straps between the pin columns: 0.78%, the worst point inside lane 0's region
 
 Before and after
 ----------------
 
-Before is the top of commit ``1a243bd`` (sign-off run of the record before this one); after
-is the top of this change, from its sign-off run of timing, placement, grid, routing,
-macros, power, IR, DRC and LVS, and the flat scripts on that run.
+Before is the top of commit ``1a243bd`` (the whole sign-off run of the record before this
+one); after is the clean sign-off run of commit ``e425260`` and the flat scripts on it
+(see the closure record).
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +82,10 @@ macros, power, IR, DRC and LVS, and the flat scripts on that run.
      - After
    * - Top cells, placed and routed (sign-off)
      - 14,759
-     - 14,218
+     - 14,187
    * - Cells that the top's flow added after synthesis
      - 6,484 (1,837 noise cures)
-     - 5,948 (492 port and clock buffers, 968 DSP-input hold cells)
+     - 5,941 (492 port and clock buffers, 968 DSP-input hold cells)
    * - Lane cells, placed and routed (sign-off)
      - 48,893
      - 48,447
@@ -92,22 +97,25 @@ macros, power, IR, DRC and LVS, and the flat scripts on that run.
      - 76.7 to 83.7 ps
    * - DSP-input setup at the lane pins, func SS / FF
      - +343.8 / +628.3 ps
-     - +519.6 / +719.1 ps
+     - +519.6 / +718.9 ps
    * - DSP-input hold at the lane pins, func SS / FF
      - +251.2 / +133.9 ps
-     - +215.4 / +119.2 ps
+     - +215.4 / +119.3 ps
    * - DSP-input setup at the lane pins, shift SS / FF
      - +4,438.8 / +4,723.3 ps
-     - +4,614.6 / +4,814.1 ps
+     - +4,614.6 / +4,813.9 ps
    * - DSP-input hold at the lane pins, shift SS / FF
      - +151.2 / +33.9 ps
-     - +115.4 / +19.1 ps
+     - +115.4 / +19.3 ps
    * - Top setup and hold, worst of both modes and three corners
      - +94.2 / +14.6 ps
-     - +75.4 / +17.4 ps
+     - +101.0 / +18.3 ps
+   * - Top IR drop, fed over every M7 strap
+     - 0.69%
+     - 0.78%
    * - Flat timing, setup and hold
      - +52.2 (func SS) / +0.1 ps (FF)
-     - +36.5 (func SS) / +1.2 ps (shift FF)
+     - +36.5 (func SS) / +1.0 ps (shift FF)
    * - Sign-off items open at the top
      - 4 (tool rows)
      - 0

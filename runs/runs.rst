@@ -229,6 +229,136 @@ beside this table give the paths, the cause and the fix.
      - 0
      - 1,848.4
      - 08_top_route_signoff
+   * - Lane padded to its own DSP-input budget
+     - fec_lane
+     - GDS, whole sign-off (PASS)
+     - +37.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 6,619.5
+     - 09_port_strip
+   * - Port strip of 3.78 µm
+     - fec_top
+     - global route, stopped (DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_port_strip
+   * - Strip keep-out made before the pins
+     - fec_top
+     - floorplan check, failed (492 pins off their lanes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_port_strip
+   * - Port strip of 4.32 µm, buffers left to placement
+     - fec_top
+     - GDS
+     - +80.4 (flow)
+     - 0.0
+     - +5.6 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - 09_port_strip
+   * - Port buffers fixed under their pins
+     - fec_top
+     - GDS
+     - +83.0 (flow)
+     - 0.0
+     - +15.0 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - 09_port_strip
+   * - Noise cures off
+     - fec_top
+     - GDS, sign-off of timing and layout
+     - +75.4
+     - 0.0
+     - +17.4
+     - 0
+     - 0
+     - 1,786.2
+     - 09_port_strip
+   * - Flat timing, budgets from both levels' mean
+     - flat
+     - flat timing, failed
+     - +36.5
+     - 0.0
+     - -1.5
+     - n/a
+     - n/a
+     - n/a
+     - 09_port_strip
+   * - Straps between the strip's pin columns
+     - fec_top
+     - GDS, sign-off of timing and IR
+     - +101.0
+     - 0.0
+     - +18.3
+     - 0
+     - 0 (router)
+     - n/a
+     - 09_port_strip
+   * - Clean sign-off, commit e425260
+     - fec_lane
+     - GDS, whole sign-off (PASS)
+     - +37.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 6,619.5
+     - 10_closure
+   * - Clean sign-off, commit e425260
+     - fec_top
+     - GDS, whole sign-off (FAIL on record alone)
+     - +101.0
+     - 0.0
+     - +18.3
+     - 0
+     - 0
+     - 1,790.3
+     - 10_closure
+   * - Clean sign-off, commit e425260
+     - flat
+     - flat timing (PASS)
+     - +36.5
+     - 0.0
+     - +1.0
+     - n/a
+     - n/a
+     - n/a
+     - 10_closure
+   * - Grid fed at 40 µm points
+     - fec_top
+     - IR probe, failed (5.02%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10_closure
+   * - Grid fed at 16 µm pads 40 µm apart
+     - fec_top
+     - IR probe, failed (2.88%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10_closure
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's
@@ -246,3 +376,7 @@ blocks also show.
 The top's sign-off rows give its own cells' area without the SRAMs, as the sign-off
 command counts it. Its DRC figure is the kit deck's on 167 of the die's 833 windows, which
 the command samples at the top, beyond the markers that stock blocks also show.
+
+Figures marked (flow) are the layout flow's own final report, on its extraction with both
+corners loaded, where no sign-off run was made of that layout. The flat row gives the flat
+timing script's worst setup and hold over every mode and corner.

@@ -10,80 +10,96 @@ search with Forney at eight symbols a cycle. The top (`fec_top`) buffers each la
 codewords in two 128x64 register files, applies the corrections and drives four 80-bit
 streams to the MAC, with a regionally gated clock trunk and a register ring.
 
+![fec_top routed: the four lanes on the port strip along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_routed.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
-registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
+registers are in [doc/interface.rst](doc/interface.rst), the verification plan is in
+[doc/verification.rst](doc/verification.rst), the integration notes for the chip team are in
+[doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have been through the whole sign-off.
-The lane passes every check. The top's only open items are two tool rows, where the
-sign-off command cannot see across the abutted south ports (below). The RTL is frozen at commit `58286fe`. The layout figures come from the flow of
-commit `cf09980` and the runs that the last column names (records in
-[runs/](runs/runs.rst)).
-
-![fec_top routed: lanes along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_routed.png)
+Not signed off. One `make -k signoff` from a clean clone of commit `e425260`, with an
+empty build folder, gave SIGNOFF PASS at `fec_lane` (27 checks) and 29 passing checks at
+`fec_top`, whose verdict was FAIL on the check `record` alone: `runs/signoff.csv` still held
+the top's setup slack of the layout before the port strip's supply straps (+75.4 ps against
++101.0 ps). The file has been renewed from that layout since. Every own script passed on that
+run, the reset and floorplan checks by their own targets in the same clone, since
+`make signoff` did not include them then; it does now. After it, a probe fed the top's grid at the specification's feed points, 40 µm apart on
+the M7 straps, in place of every M7 strap: the drop was 5.0% at an SRAM, over the top's 2%.
+The top's sign-off configuration now uses those points, and the two IR rows stand open in
+`signoff/pending`. The figures below come from the clean run (records in
+[runs/10_closure.rst](runs/10_closure.rst) and [runs/](runs/runs.rst)) unless the last column
+names another.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | bench, workload run |
-| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | bench, workload run |
+| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | top sign-off, workload run |
+| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | top sign-off, workload run |
 | Key-equation processing elements | 8 to 24 | 8 | 01_first_synthesis |
-| Lane cells | 54,000 planned | 41,948 synthesized, 48,893 placed and routed | lane sign-off, 08 |
-| Top's own cells | 20,000 planned | 7,686 synthesized, 14,759 routed (8 SRAMs) | top sign-off, 08 |
-| Block cells | about 118,000 planned | 210,331 routed (4 lanes and the top) | Vt mix check, routed netlists |
-| clk_core setup and hold, lane | 0 at sign-off | setup +54.4 ps, hold +16.1 ps, both modes, SS/TT/FF | lane sign-off, 08 |
-| clk_core setup and hold, top | 0 at sign-off | setup +94.2 ps, hold +14.6 ps, both modes, SS/TT/FF | top sign-off, 08 |
-| Flat timing across the hierarchy | 0 | setup +52.2 ps (SS), hold +0.1 ps (FF), both modes, SS/TT/FF | flat timing, 08 |
-| clk_core insertion, top flops and SRAM pins | at most 350 ps | 310.2 to 333.5 ps at SS | clock check, 08 |
-| clk_core insertion, lane flops | at most 590 ps | 347.4 to 360.2 ps at SS | clock check, 08 |
-| Lane clock pins matched | within 20 ps | 1.7 ps at SS, 1.3 ps at FF | clock check, 08 |
-| clk_rx insertion | at most 590 ps | 115.5 to 122.8 ps at SS | clock check, 08 |
-| Skew within a level | at most 80 ps | 23.4 ps (top clk_core), 10.9 ps (lane clk_core), 13.9 ps (top clk_ring) at SS | clock check, 08 |
-| Skew across the hierarchy | at most 100 ps | 50.0 ps clk_core, 16.9 ps clk_ring at SS | clock check, 08 |
-| Lane utilization | 54% | 54.0% at the floorplan, 60.2% routed | floorplan check, lane sign-off |
-| Channels | at most 12 µm | 11.976 µm widest | floorplan check |
-| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm²; lanes 108.864 × 106.920 µm | floorplan script |
+| Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | lane sign-off |
+| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,187 routed (8 SRAMs apart) | top sign-off |
+| Block cells | first estimate about 118,000; corrected plan about 178,000 | 207,975 routed (4 lanes and the top) | Vt mix check, routed netlists |
+| clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | lane sign-off |
+| clk_core setup and hold, top | 0 at sign-off | setup +101.0 ps, hold +18.3 ps, both modes, SS/TT/FF | top sign-off |
+| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +1.0 ps (shift FF), both modes, SS/TT/FF | flat timing |
+| clk_core insertion, top flops and SRAM pins | at most 350 ps | 305.7 to 332.9 ps at SS | clock check |
+| clk_core insertion, lane flops | at most 590 ps | 348.8 to 360.3 ps at SS | clock check |
+| Lane clock pins matched | within 20 ps | 0.6 ps at SS, 0.2 ps at FF | clock check |
+| clk_rx insertion | at most 590 ps | 130.6 to 137.0 ps at SS | clock check |
+| Skew within a level | at most 80 ps | 27.2 ps (top clk_core), 10.8 ps (lane clk_core), 8.5 ps (top clk_ring) at SS | clock check |
+| Skew across the hierarchy | at most 100 ps | 54.5 ps clk_core, 10.5 ps clk_ring at SS | clock check |
+| Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | floorplan check, lane sign-off |
+| Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | floorplan check |
+| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | top sign-off (goals) |
 | Layers | lanes M1 to M5, top to M7 | as set and as routed | sign-off routing check |
-| Gated clk_core flops | at least 90% | 99.8% of the block (16,792 of 16,826) | gating check, routed netlists |
+| Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | gating check, routed netlists |
 | SLVT share | at most 25% of cells | 0% | Vt mix check, routed netlists |
-| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.21%, top 0.69% | lane and top sign-off |
-| Idle against full-load cell power | at most 15% | 8.2% (5.03 mW against 61.27 mW) | power ratio, 08 |
+| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 0.78% fed over every M7 strap, **5.02% fed at the 40 µm points (open)** | lane and top sign-off; feed-point probe |
+| Idle against full-load cell power | at most 15% | 8.20% (4.970 mW against 60.577 mW) | power ratio |
 | Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | top sign-off |
-| Mutants | 26 of 30, 14 of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | lane and top sign-off |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | lane and top sign-off |
 | Scan flush | every chain, routed netlists | 35 chains of both levels flushed | scan flush, routed netlists |
-| Reset from an unknown state | no unknown control output | passes | reset check, RTL |
+| Reset from an unknown state | no unknown control output | passes | reset check, RTL (CI) |
+
+The gated share is judged over the block, where a flop counts as gated when any gate on its
+clock path can stop it, so the lane gate at each tap counts for every flop of its lane. The
+low-power state stops a lane's whole clk_core at that gate, which is what the idle-power limit
+rests on; the stage gates alone, which close between codewords while a lane runs, cover 87.0%
+of a lane's clk_core flops.
 
 What is closed: the reference model, the RTL of every unit, the top-level testbench, the
-constraints of both levels in both modes, both levels routed to GDS with the lane's
-hand-off views, the clk_core trunk with its taps matched within 2 ps, the lane's whole
-sign-off, every timing, layout and logic check of the top's sign-off but the two tool rows
-below, and the project's own checks on the routed layouts.
+constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
+strip where every south port has a top buffer and a wire, the hand-off views and pin orders,
+the clk_core trunk with its taps matched within 0.4 ps, the lane's whole sign-off, every
+check of the top's sign-off in the clean run but `record` (since renewed), and every own
+check on the routed layouts.
 
 What is open:
 
-- `fec_top:parasitics` and `fec_top:electrical:port_buffers` in `signoff/pending`, both
-  tool rows. The 492 south ports join their lane pins by abutment, as the plan places them
-  under the lanes, so the top has no wire and no buffer on these nets. The sign-off
-  command counts them as unrouted and unbuffered, although its routing check traces them
-  joined and the lane buffers each pin. `make port-joins` stands in: each port reaches one
-  lane pin and nothing else, overlaps it on M5, and meets one buffer inside the lane.
-- The top's whole run therefore reads SIGNOFF OPEN: 27 checks pass, parasitics and
-  electrical are open on those rows alone. The lane's whole run reads SIGNOFF PASS.
+- `fec_top:ir:drop/VDD` and `drop/VSS` in `signoff/pending`: 5.02% and 4.96% at
+  `u_buffer2/u_sram_high.u_macro` with the grid fed at the specification's 40 µm points,
+  against the top's 2%. The grid around the SRAM pairs must be strengthened, and the whole
+  sign-off run again.
+- A clean `make signoff` that passes at both levels, which needs the item above.
+- The lane's DSP-input maximum, which the design review (R15) asks to restate with room for
+  the top's hold cells; the timed paths have +519.6 ps of setup at SS.
+- Release 1.0, which follows the clean sign-off.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
-[doc/verification.rst](doc/verification.rst). Counted with the fixed 2 mW of each SRAM,
-which the specification sets for the IR drop and which no activity moves, the whole block's
-idle power would be 17.4% of its sustained power; the judged figure is the cells' (8.2%).
-The flat hold slack at FF is 0.1 ps on a MAC output, because flat timing counts the top's
-port budgets from a register chosen among both levels.
+[doc/verification.rst](doc/verification.rst). The flat hold margin in the shift mode at FF is
+1.0 ps, from `scan_in[5]` into lane 0's FIFO. Counted with the fixed 2 mW of each SRAM, which
+the specification sets for the IR drop and which no activity moves, the whole block's idle
+power would be 17.4% of its sustained power; the judged figure is the cells' (8.2%).
 
 ## RTL freeze
 
 The RTL is frozen at commit `58286fe`. Nothing under `rtl/` has changed since, and the
-scan insertion, the clock trees, routing and sign-off of both levels called for no RTL
-change. The die outline that the lane's 54% utilization and the 3:1 rule give is
-482.544 × 160.920 µm, 77,651 µm², derived in the specification (Floorplan).
+scan insertion, the port strip, the clock trees, routing and sign-off of both levels
+called for no RTL change. The die outline that the lane's 54% utilization and the 3:1 rule
+give is 482.544 × 160.920 µm, 77,651 µm², derived in the specification (Floorplan); the
+top's locked limits hold it as a goal.
 
 ## Building and testing
 
@@ -92,25 +108,30 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, the sign-off command's lock, design, testbench,
-coverage and mutant checks, the lane's flow through global placement with its constraint,
-macro and supply checks, the equivalence of that netlist with the RTL, the sign-off
-command's early checks on both levels, the floorplan and scan check, and the project's
-own checks on the placed netlists (reset from an unknown state, scan flush, gated-flop
-share, Vt mix). It takes about 30 minutes, most of it the mutants.
+coverage and mutant checks (three runs side by side), the lane's flow through global
+placement with its constraint, macro and supply checks, the equivalence of that netlist
+with the RTL, the sign-off command's early checks on both levels, the floorplan and scan
+check, and the project's own checks on the placed netlists (reset from an unknown state,
+scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on this
+machine's 15 cores, idle otherwise, it took 18 minutes 40 seconds at commit `ebce916`; the
+mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
-command on each (`build/signoff/fec_lane_full` and `build/signoff/fec_top_full`, about one
-and two hours on 8 and 4 cores), then `make layout-checks`: the scan flush on the routed
-netlists, the port-join check, the gated share and Vt mix, flat timing, the clock targets
-and the idle-power ratio. A run that is OPEN or FAIL stops make, hence `-k`.
+command on each (`build/signoff/fec_lane_full` on 8 cores, then
+`build/signoff/fec_top_full` on 10), then `make layout-checks`: the repair census, the
+scan flush on the routed netlists, the gated share and Vt mix, flat timing, the clock
+targets and the idle-power ratio. A run that is OPEN or FAIL stops make, hence `-k`.
+From a clean clone it took 98 minutes on this machine (runs/10_closure.rst).
 
 Other targets: `make place-lane` and `make place-top` (the top with an abstract of the
 placed lane); the lane's back end, `make cts-lane`, `grt-lane`, `route-lane`,
 `final-lane` (GDS) and `views-lane` (LEF and Liberty at three corners, one session a
 corner); the top's `make trunk-top`, `cts-top`, `grt-top`, `route-top`, `final-top` (GDS
-with the lanes merged) and `trunk-plan`, which read the lane's views; `make equiv-lane`,
-`make own-checks` and each of the layout checks by name. Each stage is redone only when
-the content of its inputs changes. `build/` may be a link to a cache folder.
+with the lanes merged), `views-top` and `trunk-plan`, which read the lane's views;
+`make pin-order` (the pin tables in `doc/`), `make handoff` (the hand-off set under
+`build/handoff`), `make equiv-lane`, `make own-checks` and each of the layout checks by
+name. Each stage is redone only when the content of its inputs changes. `build/` may be a
+link to a cache folder.
 
 The solver's size is a design define: `+define+SOLVER_PE_COUNT=12` (8 to 24) builds
 another variant; the default is 8.
@@ -121,4 +142,5 @@ The sign-off command `signoff` is the project's sign-off, configured in `signoff
 limits in `signoff/*.limits.toml` are locked. The flow uses OpenROAD-flow-scripts on the
 ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout's Python module
 (`$PYTHON_EXE`). Synthesis, place and route, simulation and equivalence run on the tools
-listed in [tools/README.rst](tools/README.rst), which also gives their versions.
+listed in [tools/README.rst](tools/README.rst), which also gives their versions and the
+router settings that the flow reads from there.
