@@ -136,6 +136,12 @@ do not spread that current from points 40 µm apart. The top's configuration now
 grid at the specification's points, so the two IR items stand open in ``signoff/pending``
 until the grid over the north strip is strengthened and the whole sign-off is run again.
 
+One trial, not committed, widened the top's M6 straps from 0.288 to 0.576 µm and its M7 straps
+from 0.288 to 0.864 µm at the same pitches. The router stayed clean and the flow's own report
+read setup +75.3 ps and hold +8.9 ps, and fed at the same points the drop fell to 2.91%
+(20.4 mV at ``clkbuf_u_buffer3_u_sram_low_u_macro``), still over 2%. Wider straps alone do not
+close it.
+
 Flat timing
 -----------
 

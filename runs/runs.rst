@@ -359,6 +359,16 @@ beside this table give the paths, the cause and the fix.
      - n/a
      - n/a
      - 10_closure
+   * - Trial: M6 straps 0.576 µm, M7 0.864 µm, fed at 40 µm points
+     - fec_top
+     - GDS, IR probe, failed (2.91%)
+     - +75.3 (flow)
+     - 0.0
+     - +8.9 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - 10_closure
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's
