@@ -69,32 +69,32 @@ power_to = "load_to_ns"
 # flow/fec_top/supply_feeds.tcl lists in the top's reports; list them again here if the M7
 # straps move.
 sources.VDD = [
-  ["M7", 21.360, 20.000], ["M7", 21.360, 60.000], ["M7", 21.360, 100.000], ["M7", 21.360, 140.000],
-  ["M7", 61.296, 20.000], ["M7", 61.296, 60.000], ["M7", 61.296, 100.000], ["M7", 61.296, 140.000],
-  ["M7", 101.232, 20.000], ["M7", 101.232, 60.000], ["M7", 101.232, 100.000], ["M7", 101.232, 140.000],
-  ["M7", 141.168, 20.000], ["M7", 141.168, 60.000], ["M7", 141.168, 100.000], ["M7", 141.168, 140.000],
-  ["M7", 181.104, 20.000], ["M7", 181.104, 60.000], ["M7", 181.104, 100.000], ["M7", 181.104, 140.000],
-  ["M7", 221.040, 20.000], ["M7", 221.040, 60.000], ["M7", 221.040, 100.000], ["M7", 221.040, 140.000],
-  ["M7", 260.976, 20.000], ["M7", 260.976, 60.000], ["M7", 260.976, 100.000], ["M7", 260.976, 140.000],
-  ["M7", 300.912, 20.000], ["M7", 300.912, 60.000], ["M7", 300.912, 100.000], ["M7", 300.912, 140.000],
-  ["M7", 340.848, 20.000], ["M7", 340.848, 60.000], ["M7", 340.848, 100.000], ["M7", 340.848, 140.000],
-  ["M7", 380.784, 20.000], ["M7", 380.784, 60.000], ["M7", 380.784, 100.000], ["M7", 380.784, 140.000],
-  ["M7", 420.720, 20.000], ["M7", 420.720, 60.000], ["M7", 420.720, 100.000], ["M7", 420.720, 140.000],
-  ["M7", 460.656, 20.000], ["M7", 460.656, 60.000], ["M7", 460.656, 100.000], ["M7", 460.656, 140.000],
+  ["M7", 20.080, 20.000], ["M7", 20.080, 60.000], ["M7", 20.080, 100.000], ["M7", 20.080, 140.000],
+  ["M7", 58.992, 20.000], ["M7", 58.992, 60.000], ["M7", 58.992, 100.000], ["M7", 58.992, 140.000],
+  ["M7", 99.952, 20.000], ["M7", 99.952, 60.000], ["M7", 99.952, 100.000], ["M7", 99.952, 140.000],
+  ["M7", 140.912, 20.000], ["M7", 140.912, 60.000], ["M7", 140.912, 100.000], ["M7", 140.912, 140.000],
+  ["M7", 179.824, 20.000], ["M7", 179.824, 60.000], ["M7", 179.824, 100.000], ["M7", 179.824, 140.000],
+  ["M7", 220.784, 20.000], ["M7", 220.784, 60.000], ["M7", 220.784, 100.000], ["M7", 220.784, 140.000],
+  ["M7", 259.696, 20.000], ["M7", 259.696, 60.000], ["M7", 259.696, 100.000], ["M7", 259.696, 140.000],
+  ["M7", 300.656, 20.000], ["M7", 300.656, 60.000], ["M7", 300.656, 100.000], ["M7", 300.656, 140.000],
+  ["M7", 339.568, 20.000], ["M7", 339.568, 60.000], ["M7", 339.568, 100.000], ["M7", 339.568, 140.000],
+  ["M7", 380.528, 20.000], ["M7", 380.528, 60.000], ["M7", 380.528, 100.000], ["M7", 380.528, 140.000],
+  ["M7", 419.440, 20.000], ["M7", 419.440, 60.000], ["M7", 419.440, 100.000], ["M7", 419.440, 140.000],
+  ["M7", 460.400, 20.000], ["M7", 460.400, 60.000], ["M7", 460.400, 100.000], ["M7", 460.400, 140.000],
 ]
 sources.VSS = [
-  ["M7", 20.976, 20.000], ["M7", 20.976, 60.000], ["M7", 20.976, 100.000], ["M7", 20.976, 140.000],
-  ["M7", 60.912, 20.000], ["M7", 60.912, 60.000], ["M7", 60.912, 100.000], ["M7", 60.912, 140.000],
-  ["M7", 100.848, 20.000], ["M7", 100.848, 60.000], ["M7", 100.848, 100.000], ["M7", 100.848, 140.000],
-  ["M7", 140.784, 20.000], ["M7", 140.784, 60.000], ["M7", 140.784, 100.000], ["M7", 140.784, 140.000],
-  ["M7", 180.720, 20.000], ["M7", 180.720, 60.000], ["M7", 180.720, 100.000], ["M7", 180.720, 140.000],
-  ["M7", 220.656, 20.000], ["M7", 220.656, 60.000], ["M7", 220.656, 100.000], ["M7", 220.656, 140.000],
-  ["M7", 260.592, 20.000], ["M7", 260.592, 60.000], ["M7", 260.592, 100.000], ["M7", 260.592, 140.000],
-  ["M7", 300.528, 20.000], ["M7", 300.528, 60.000], ["M7", 300.528, 100.000], ["M7", 300.528, 140.000],
-  ["M7", 340.464, 20.000], ["M7", 340.464, 60.000], ["M7", 340.464, 100.000], ["M7", 340.464, 140.000],
-  ["M7", 380.400, 20.000], ["M7", 380.400, 60.000], ["M7", 380.400, 100.000], ["M7", 380.400, 140.000],
-  ["M7", 420.336, 20.000], ["M7", 420.336, 60.000], ["M7", 420.336, 100.000], ["M7", 420.336, 140.000],
-  ["M7", 460.272, 20.000], ["M7", 460.272, 60.000], ["M7", 460.272, 100.000], ["M7", 460.272, 140.000],
+  ["M7", 19.440, 20.000], ["M7", 19.440, 60.000], ["M7", 19.440, 100.000], ["M7", 19.440, 140.000],
+  ["M7", 60.400, 20.000], ["M7", 60.400, 60.000], ["M7", 60.400, 100.000], ["M7", 60.400, 140.000],
+  ["M7", 99.312, 20.000], ["M7", 99.312, 60.000], ["M7", 99.312, 100.000], ["M7", 99.312, 140.000],
+  ["M7", 140.272, 20.000], ["M7", 140.272, 60.000], ["M7", 140.272, 100.000], ["M7", 140.272, 140.000],
+  ["M7", 179.184, 20.000], ["M7", 179.184, 60.000], ["M7", 179.184, 100.000], ["M7", 179.184, 140.000],
+  ["M7", 220.144, 20.000], ["M7", 220.144, 60.000], ["M7", 220.144, 100.000], ["M7", 220.144, 140.000],
+  ["M7", 259.056, 20.000], ["M7", 259.056, 60.000], ["M7", 259.056, 100.000], ["M7", 259.056, 140.000],
+  ["M7", 300.016, 20.000], ["M7", 300.016, 60.000], ["M7", 300.016, 100.000], ["M7", 300.016, 140.000],
+  ["M7", 340.976, 20.000], ["M7", 340.976, 60.000], ["M7", 340.976, 100.000], ["M7", 340.976, 140.000],
+  ["M7", 379.888, 20.000], ["M7", 379.888, 60.000], ["M7", 379.888, 100.000], ["M7", 379.888, 140.000],
+  ["M7", 420.848, 20.000], ["M7", 420.848, 60.000], ["M7", 420.848, 100.000], ["M7", 420.848, 140.000],
+  ["M7", 459.760, 20.000], ["M7", 459.760, 60.000], ["M7", 459.760, 100.000], ["M7", 459.760, 140.000],
 ]
 workload = "$power_run"
 from_ns = "$power_from"
