@@ -380,13 +380,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_DIR)/final.stamp
 
 final-top: $(TOP_RESULTS)/6_final.gds
 
-# Trunk plan: every tap's latency at both corners, from the routed and extracted database
-trunk-plan: $(TOP_RESULTS)/6_final.gds
-	$(TOP_BE_FLOW) run RUN_SCRIPT=$(TOP_HOOKS)/trunk_plan.tcl RUN_LOG_NAME_STEM=trunk_plan \
-	  TRUNK_PLAN_DB=6_final.odb TRUNK_PLAN=$(PROJECT_DIR)/runs/trunk_plan.rst > $(TOP_DIR)/trunk_plan.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/trunk_plan.log; false)
-
-.PHONY: trunk-top cts-top grt-top route-top final-top trunk-plan
+.PHONY: trunk-top cts-top grt-top route-top final-top
 
 # Sign-off of both levels on their routed layouts, then the own checks that read those runs
 
@@ -411,6 +405,10 @@ flat-timing:
 
 clock-check:
 	$(PYTHON) scripts/clock_check.py $(FLAT_INPUTS) --out $(FLAT_DIR)
+
+# Trunk plan: every tap's latency in both modes at both corners, from the clock check's figures
+trunk-plan: clock-check
+	$(PYTHON) scripts/trunk_plan.py --check $(FLAT_DIR)/clock_check.json --out runs/trunk_plan.rst
 
 # Trial on the globally routed top, without its parasitics, before its sign-off run; it never passes
 flat-trial: $(TOP_RESULTS)/5_1_grt.odb
@@ -449,7 +447,7 @@ layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-f
 
 signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan
 
-.PHONY: repair-census signoff-lane signoff-top flat-timing clock-check flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+.PHONY: repair-census signoff-lane signoff-top flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
 # Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
 # lanes and SRAMs by their views of that corner

@@ -2,6 +2,7 @@
 """Clock insertion, lane pin matching and skew across the flat top and its lanes."""
 
 import argparse
+import json
 import math
 import sys
 
@@ -17,6 +18,9 @@ LIMITS = {
     "level_skew": 80.0,
     "hierarchy_skew": 100.0,
 }
+
+# Taps of the clk_core trunk, as clock_check.tcl names them
+TAPS = [f"lane_gate{index}" for index in range(4)] + [f"region_gate{index}" for index in range(4)] + ["ungated"]
 
 
 def sink_groups():
@@ -98,6 +102,73 @@ def judge(lines, limits):
     return rows, faults
 
 
+def trunk_arrivals(lines):
+    """Arrivals at the lanes' clk_core pins and at the trunk's taps, in ps from the clk_core source,
+    and a fault for each tap without one."""
+    sources = {fields[1]: float(fields[4]) for fields in lines if fields[0] == "source"}
+    source = sources.get("clk_core", 0.0)
+    pins = {}
+    for fields in lines:
+        if fields[0] == "entry":
+            latency = float(fields[3]) - source
+            pins[fields[1]] = latency if math.isfinite(latency) else None
+
+    taps = {}
+    for fields in lines:
+        if fields[0] != "tap":
+            continue
+        name, late, pin = fields[1], fields[3], fields[4]
+        latency = None if late == "-" else float(late) - source
+        taps[name] = {"pin": pin, "latency": latency if latency is not None and math.isfinite(latency) else None}
+
+    faults = []
+    for name in TAPS:
+        if name not in taps:
+            faults.append(f"tap {name} was not reported")
+        elif taps[name]["latency"] is None:
+            faults.append(f"tap {name}: no clk_core arrival at {taps[name]['pin']}")
+    return pins, taps, faults
+
+
+def sram_groups(lines, rows):
+    """Groups whose earliest or latest sink is an SRAM clock pin. Those figures rest on the SRAM's
+    typical-only view."""
+    sources = {fields[1]: float(fields[4]) for fields in lines if fields[0] == "source"}
+    pins = {}
+    for fields in lines:
+        if fields[0] == "sink" and fields[3] == "macro" and fields[1] != "-":
+            pins.setdefault((fields[1], fields[2]), []).append(float(fields[6]) - sources.get(fields[1], 0.0))
+    groups = {name: (clock, levels) for name, clock, levels, _, _ in sink_groups()}
+    found = set()
+    for name, _, low, high, _, _ in rows:
+        if name not in groups or low is None:
+            continue
+        clock, levels = groups[name]
+        values = [value for level in levels for value in pins.get((clock, level), [])]
+        if low in values or high in values:
+            found.add(name)
+    return found
+
+
+def record(mode, corner, rows, extras, faults, trial):
+    """One mode and corner of the JSON summary."""
+    pins, taps, srams = extras
+    group_limits = {name: (insertion, skew) for name, _, _, insertion, skew in sink_groups()}
+    group_limits["clk_core lane pins"] = (None, "lane_pin_spread")
+    return {
+        "mode": mode,
+        "corner": corner,
+        "verdict": "FAIL" if faults else "TRIAL" if trial else "PASS",
+        "rows": [{"group": name, "sinks": count, "min": low, "max": high, "spread": spread,
+                  "verdict": verdict, "sram": name in srams, "insertion_limit": group_limits[name][0],
+                  "skew_limit": group_limits[name][1]}
+                 for name, count, low, high, spread, verdict in rows],
+        "lane_pins": pins,
+        "taps": taps,
+        "faults": faults,
+    }
+
+
 def table(results, args, limits):
     """The summary table of every mode and corner."""
     lines = ["Clock arrivals in the flat top, in ps from each clock's source port",
@@ -132,6 +203,10 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     print("Clock arrivals are taken with every derate removed")
 
+    # Drop an earlier run's figures, so that no trunk plan is generated from them
+    summary_file = args.out / "clock_check.json"
+    summary_file.unlink(missing_ok=True)
+
     faults = []
     inputs = flat_timing.level_inputs(args, faults)
     if faults:
@@ -143,12 +218,14 @@ def main():
     # Run func first at each corner, so that every other mode's sink counts can be held to it
     modes = ["func"] + [mode for mode in args.modes if mode != "func"]
     results = {}
+    runs = []
     for corner in args.corners:
         liberty = flat_timing.liberty_files(args.platform, corner, args.vt, args.macro_lib)
         for mode in modes:
             lines, fault = flat_timing.flat_session(args, inputs, liberty, mode, corner, SCRIPTS / "clock_check.tcl")
             local = [fault] if fault else []
             rows = []
+            extras = ({}, {}, set())
             try:
                 if lines is not None:
                     found, notes = flat_timing.load_faults(lines, args.no_top_spef)
@@ -156,6 +233,9 @@ def main():
                         print(f"  note: {note}")
                     rows, more = judge(lines, limits)
                     local += found + more
+                    pins, taps, missing = trunk_arrivals(lines)
+                    local += missing
+                    extras = (pins, taps, sram_groups(lines, rows))
             except (ValueError, IndexError) as error:
                 local.append(f"unreadable output: {error}")
 
@@ -170,6 +250,10 @@ def main():
             for name, count, low, high, spread, verdict in rows:
                 figures = "-" if low is None else f"min {low:.1f} max {high:.1f} spread {spread:.1f}"
                 print(f"  {name:22} {count:6d} sinks  {figures}  {verdict}")
+            for name, tap in extras[1].items():
+                latency = "-" if tap["latency"] is None else f"{tap['latency']:.1f} ps"
+                print(f"  tap {name:18} {latency:>10}  {tap['pin']}")
+            runs.append(record(mode, corner, rows, extras, local, args.no_top_spef))
             for fault in local:
                 print(f"  FAIL: {fault}")
                 faults.append(f"{mode} {corner}: {fault}")
@@ -177,6 +261,20 @@ def main():
     report = args.out / "clock_check.txt"
     report.write_text(table(results, args, limits))
     print(f"Table written to {report}")
+
+    # Write the figures that the trunk plan is generated from
+    summary = {
+        "verdict": "FAIL" if faults else "TRIAL" if args.no_top_spef else "PASS",
+        "trial": args.no_top_spef,
+        "lane_run": str(args.lane),
+        "top_run": str(args.top),
+        "limits": limits,
+        "lanes": LANES,
+        "taps": TAPS,
+        "runs": runs,
+    }
+    summary_file.write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"Figures written to {summary_file}")
     if faults:
         trial = " (trial without the top's parasitics)" if args.no_top_spef else ""
         print(f"CLOCK CHECK FAIL: {len(faults)} faults{trial}")

@@ -51,4 +51,35 @@ dict for {pin kind} $sinks {
 foreach lane $lanes {
   puts "FLAT entry $lane [arrivals [get_pins $lane/clk_core] rise]"
 }
+
+# Name the clk_core trunk's taps
+set taps {}
+foreach index {0 1 2 3} {
+  dict set taps lane_gate$index u_trunk/u_lane_gate$index.u_icg/GCLK
+}
+foreach index {0 1 2 3} {
+  dict set taps region_gate$index u_trunk/u_region_gate$index.u_icg/GCLK
+}
+dict set taps ungated clk_core_ungated_buffer/Y
+
+# Report each tap. Keep only a pin of exactly that name, because get_pins takes a pattern. A tap
+# that is missing, or that clk_core does not reach, is reported without arrivals, so the check fails.
+dict for {tap name} $taps {
+  set found {}
+  foreach pin [get_pins -quiet $name] {
+    if {[get_full_name $pin] eq $name} {
+      lappend found $pin
+    }
+  }
+  set figures "- -"
+  if {[llength $found] != 1} {
+    puts "Tap $tap: [llength $found] pins named $name"
+  } elseif {"clk_core" ni [lmap clock [get_property [lindex $found 0] clocks] { get_full_name $clock }]} {
+    puts "Tap $tap: clk_core does not reach $name"
+  } else {
+    set figures [arrivals [lindex $found 0] rise]
+  }
+  puts "FLAT tap $tap $figures $name"
+}
+
 puts "FLAT done"
