@@ -22,16 +22,16 @@ fec_top,bench_lane_gbps,53.139
 fec_top,bench_latency_cycles,74
 fec_top,bench_load_from_ns,444.4
 fec_top,bench_load_to_ns,1856.4
-fec_top,cell_area_um2,1790.29
+fec_top,cell_area_um2,1791.78
 fec_top,core_area_um2,77651
 fec_top,die_area_um2,77651
 fec_top,excepted_endpoints,483
 fec_top,exceptions,24
-fec_top,hold_slack_ns,0.018273
+fec_top,hold_slack_ns,0.012141
 fec_top,max_delays_ns,0.888
 fec_top,period_ns,0.888
-fec_top,power_mw,126.258
-fec_top,setup_slack_ns,0.100994
+fec_top,power_mw,126.407
+fec_top,setup_slack_ns,0.111551
 fec_top,synth_cells,7686
 fec_top,timed_endpoints,11124
-fec_top,wire_length_um,126534
+fec_top,wire_length_um,130138
