@@ -447,7 +447,19 @@ layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-f
 
 signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan
 
-.PHONY: repair-census signoff-lane signoff-top flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+# Release: the sign-off command's release bars on both routed levels, after make signoff, with
+# their figures written to runs/signoff.csv. The runs go side by side, since the top's reads the
+# lane's sign-off run, not its release run.
+release:
+	signoff run signoff/fec_lane.toml --release --record -j 5 --out $(SIGNOFF_RUNS)/fec_lane_release \
+	  > $(SIGNOFF_RUNS)/fec_lane_release.log 2>&1 & lane=$$!; \
+	signoff run signoff/fec_top.toml --release --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_release \
+	  > $(SIGNOFF_RUNS)/fec_top_release.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; \
+	tail -1 $(SIGNOFF_RUNS)/fec_lane_release.log $(SIGNOFF_RUNS)/fec_top_release.log; \
+	test $$lane -eq 0 && test $$top -eq 0
+
+.PHONY: repair-census signoff-lane signoff-top release flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
 # Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
 # lanes and SRAMs by their views of that corner
