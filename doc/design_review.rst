@@ -192,8 +192,12 @@ for insertion, skew and power, which are not written yet.
      - None to the design. The top's sign-off times these paths against the lane's
        timing view, not against the split of the budget, and measures +519.6 ps of setup
        (func, SS) and +19.3 ps of hold (shift, FF) at the lane pins, with clk_rx
-       insertion at 130.6 to 137.0 ps, far under the cap. Open: restating the lane's
-       DSP-input maximum in the specification with room for the pad.
+       insertion at 130.6 to 137.0 ps, far under the cap. Open: the top's path, with its
+       hold cells, measures 115.5 to 221.4 ps at SS and 56.6 to 99.2 ps at FF without
+       derate (the top's layout with the 0.544 µm grid), so at SS it runs up to about 35
+       ps past the 50 ps plus insertion that the lane's 650 ps maximum allows. Restating
+       that maximum (about 720 ps) changes the lane's constraints and needs a new lane
+       sign-off. The timed paths keep over 500 ps of setup at the lane pins.
      - Top sign-off (timing at the lane pins), flat timing. Port strip record.
    * - R16
      - The DSP budgets count from the lane's clk_rx pin, which the strip's clock buffer
@@ -208,10 +212,10 @@ for insertion, skew and power, which are not written yet.
      - The strip's M5 straps stop at the clear band under the lanes, so if no M6 strap
        crosses the strip they feed nothing, and the rails' 1.93% returns.
      - medium
-     - Not a fault: the top's M6 straps run across the whole die at a 5.4 µm pitch from
-       0.513 µm, so one crosses the strip's rows, and the strip's worst drop is 4.9 mV
-       with the grid fed at 40 µm points.
-     - Top sign-off (IR). Closure record (feed points).
+     - Not a fault: the top's M6 straps run across the whole die at a 2.43 µm pitch from
+       0.323 µm, so two pairs cross the strip's rows, and the strip's worst drop is 4.9 mV
+       (VSS) with the grid fed at 40 µm points.
+     - Top sign-off (IR). Grid and release record.
    * - R18
      - The specification's die-height row counted a 12 µm channel and a 37.68 µm north
        strip, while its channel and north-strip rows gave 11.976 and 37.704 µm. A script

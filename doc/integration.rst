@@ -102,38 +102,40 @@ Lane       M1, M2  Rails along the rows                               0.018     
 Lane       M5      Strap pairs, the lane's supply pins                0.12, 0.072          4.32
 Top        M1, M2  Rails along the rows                               0.018                0.54
 Top        M5      Strap pairs, kept off the port wires in the strip  0.12, 0.072          4.32
-Top        M6      Strap pairs, joined to the lanes and SRAM grids    0.288, 0.096         5.4
-Top        M7      Strap pairs, the block's supply pins (49 a net)    0.288, 0.096         9.984
-SRAM grid  M5      Straps across each SRAM's M4 rails, joined to M6   0.12, 0.072          2.16
+Top        M6      Strap pairs, joined to the lanes and SRAM grids    0.544, 0.096         2.43
+Top        M7      Strap pairs, the block's supply pins (235 a net)   0.544, 0.096         2.048
+SRAM grid  M5      Straps across each SRAM's M4 rails, joined to M6   0.12, 0.072          1.08
 =========  ======  =================================================  ===================  ==========
 
 You connect the chip grid to the M7 straps from M8. The specification (Layers
 and power) takes the chip grid to feed the straps at points on a 40 µm pitch,
-unless integration gives another. The M7 pitch of 156 tracks puts a strap of
-each net within 0.1 µm of every such point. The flow lists the points (48 a
-net) in ``supply_feeds.txt`` among the top's reports.
+unless integration gives another, and the top's IR check feeds the grid at
+those points alone, one on the strap of each net nearest each point. The flow
+lists the points (48 a net) in ``supply_feeds.txt`` among the top's reports.
+A point over the north strip carries about 9 mA, so the M6 and M7 straps are
+the widest that the layers' width table allows and cover about half of each
+layer.
 
 The IR-drop limit of 3% a rail is shared between the levels, because their
 drops add. Each SRAM counts as a fixed 2 mW, and the cells at the power of the
 testbench's sustained workload.
 
-============  =====  ========  ====================================================
-Level         Share  Measured  Run and method
-============  =====  ========  ====================================================
-``fec_lane``  1%     0.22%     The lane's sign-off. Static, with ideal supplies at
-                               the lane's M5 straps.
-``fec_top``   2%     5.02%     Fed at the 40 µm points, one a point. The worst
-                               point is an SRAM in the north strip. This is open.
-``fec_top``   2%     2.88%     Fed at 16 µm pads on the same 40 µm pitch.
-``fec_top``   2%     0.78%     Fed over every M7 strap, as in the clean sign-off
-                               run.
-============  =====  ========  ====================================================
+============  =====  ==============  ==============================================
+Level         Share  Measured        Run and method
+============  =====  ==============  ==============================================
+``fec_lane``  1%     0.22%           The lane's sign-off. Static, with ideal
+                                     supplies at the lane's M5 straps.
+``fec_top``   2%     1.85% (VDD),    The top's sign-off. Static, with ideal
+                     1.80% (VSS)     supplies at the 40 µm points, each lane at
+                                     the power of its own sign-off run. The worst
+                                     cells sit beside the low SRAM of lane 3's
+                                     buffer, at the north edge.
+============  =====  ==============  ==============================================
 
-All figures are static, at the power of the sustained workload, with each lane at the
-power of its own sign-off run. The top's drop with the specification's feed points is over
-its share, because the grid over the north strip does not spread the SRAMs' current from
-points 40 µm apart. Until that grid is strengthened and signed off again, treat the top's IR
-figure as open. The drop in your grid above M7 adds to these figures.
+If your grid feeds the M7 straps more densely than one point every 40 µm, the
+top's drop is lower. A probe on the same grid, fed on every M7 strap at the
+same four rows, read 0.84% (see the grid and release run record). The drop in
+your grid above M7 adds to these figures.
 
 
 Clocks
@@ -153,17 +155,19 @@ under `Scan`_.
 
 ``clk_core`` runs from its pin as a placed trunk to a tap above each lane.
 Each tap holds the lane gate, which drives the lane's ``clk_core`` pin, and
-the region gate of that lane's SRAMs. The trunk plan (``runs/trunk_plan.rst``,
-written by ``make trunk-plan`` and part of the hand-off set) gives the cells
-and latency of each tap, midway between the early and late arrival with the
-5% derate. The four taps lie at 139.9 to 140.3 ps at SS and 86.3 to 86.6 ps
-at FF.
+the region gate of that lane's SRAMs. The ungated top flops branch off at the
+trunk's centre. The trunk plan (``runs/trunk_plan.rst``, written by
+``make trunk-plan`` from the flat clock check and part of the hand-off set)
+gives the latency of all nine taps in both modes at SS and FF, the arrival
+at each lane's ``clk_core`` pin, and the insertion and skew beside the
+targets.
 
 The flat clock check of the released layout gives the insertion of each group
 from the clock's pin, as the late arrival of each sink's active edge with the
 derates removed. The ``func`` and ``shift`` modes give the same figures at
 both corners. A lane pin has no timing node in the flat design, so its arrival
-is that of the lane's first clock buffer. Skew is given in parentheses.
+is that of the lane gate that drives it, without the wire into the lane.
+Skew is given in parentheses.
 
 =================================================  ======  ============================  ============================  ==================
 Group                                              Sinks   SS (ps)                       FF (ps)                       Limit
@@ -409,8 +413,8 @@ SDC           ``fec_top.func.sdc``,        The constraints of the layout flow an
               ``fec_top.shift.sdc``        sign-off
 Pin order     ``pin_order_fec_top.rst``,   ``make pin-order``, from the routed layout
               ``pin_order_fec_top.csv``
-Trunk plan    ``trunk_plan.rst``           ``make trunk-plan``, from the routed and
-                                           extracted top
+Trunk plan    ``trunk_plan.rst``           ``make trunk-plan``, from the flat clock check
+                                           of both levels' sign-off runs
 ============  ===========================  ==================================================
 
 The lane's set holds the same views of ``fec_lane``, written by
@@ -422,7 +426,7 @@ driver into every arc.
 The views of both levels take under a minute. A clean build of both levels
 with the whole sign-off (``make signoff``) took 98 minutes here. The hand-off
 target copies the trunk plan as committed, so run ``make trunk-plan`` after
-the top has been routed again.
+the sign-off runs of a new layout.
 
 The SDCs source the sign-off command's SDC helper from its installed path
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. To read them in another
@@ -460,8 +464,7 @@ The following were not run or rest on a model:
   Its Liberty view is typical only.
 * The kit has no antenna rules, and no antenna check was made.
 * One set of RC rules serves the slow and the fast corner in the extraction.
-* The IR drop is static. With the specification's feed points the top is over
-  its share (see Power), and the sign-off item stands open.
+* The IR drop is static, with ideal supplies at the feed points.
 * Power comes from simulation without cell delays, so glitch power is left
   out, and only the typical corner was run.
 * The flat hold margin at FF in the ``shift`` mode is small (see the README).

@@ -1139,12 +1139,46 @@ top's M6 and M7 straps join the lanes' M5 and the SRAMs' M4 through a macro
 grid, and are fed at points on M7 that stand for the chip grid above, at a
 40 µm pitch unless integration gives another. The IR-drop limit of 3% a rail
 is shared between the levels, because their drops add. The lane's own grid
-may drop 1% and the top's 2%, counting 2 mW for each SRAM. In the port strip
-the top's M5 straps keep off a 0.4 µm column at each south pin, which carries
-that port's wire to its buffer and on to the lane pin, and off the clear band
-under the lane. The straps between the columns feed the strip's rails. Fed
-from the channels alone, the rails dropped 1.93% at their midpoints, 54 µm
-from the nearest strap, against the top's 2%.
+may drop 1% and the top's 2%, counting 2 mW for each SRAM.
+
+Fed at points 40 µm apart, one point carries the current of a 40 µm square.
+Over the north strip, where the SRAMs and most of the top's own cells sit,
+that is about 9 mA. The drop then comes mostly from the straps and vias next
+to the point: with 0.288 µm M6 and M7 straps, each M6 to M7 crossing had four
+cuts and each M5 to M6 crossing two, and the drop was 5.0%. The top's grid
+therefore has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width
+     - Pitch
+     - Reason
+   * - M7
+     - 0.544 µm
+     - 2.048 µm
+     - The widest strap in the layer's width table, at about half cover. The
+       top routes little on M7.
+   * - M6
+     - 0.544 µm
+     - 2.43 µm
+     - As M7. The pitch is 1/44 of the lane height, so that both lane edges,
+       with the lane pins, lie in the middle of a gap between strap pairs.
+   * - M5
+     - 0.12 µm
+     - 4.32 µm, 1.08 µm over the SRAMs
+     - Over the SRAMs at a quarter of the core pitch, for the vias that carry
+       each SRAM's 2 mW.
+
+With this grid the top's drop is 1.85% (VDD) and 1.80% (VSS), at the cells
+beside the low SRAM of lane 3's buffer. In the port strip the top's M5 straps
+keep off a 0.4 µm column at each south pin, which carries that port's wire to
+its buffer and on to the lane pin, and off the clear band under the lane. The
+straps between the columns feed the strip's rails. Fed from the channels
+alone, the rails dropped 1.93% at their midpoints, 54 µm from the nearest
+strap, against the top's 2%.
 
 
 Scan
