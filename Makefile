@@ -447,19 +447,24 @@ layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-f
 
 signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan
 
-# Release: the sign-off command's release bars on both routed levels, after make signoff, with
-# their figures written to runs/signoff.csv. The runs go side by side, since the top's reads the
-# lane's sign-off run, not its release run.
+# Release: the sign-off command's release bars on both routed levels, after make signoff. The runs
+# go side by side, since the top's reads the lane's sign-off run, not its release run. A release
+# compares its figures with runs/signoff.csv, which a run of its own must write (make record).
 release:
-	signoff run signoff/fec_lane.toml --release --record -j 5 --out $(SIGNOFF_RUNS)/fec_lane_release \
+	signoff run signoff/fec_lane.toml --release -j 5 --out $(SIGNOFF_RUNS)/fec_lane_release \
 	  > $(SIGNOFF_RUNS)/fec_lane_release.log 2>&1 & lane=$$!; \
-	signoff run signoff/fec_top.toml --release --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_release \
+	signoff run signoff/fec_top.toml --release -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_release \
 	  > $(SIGNOFF_RUNS)/fec_top_release.log 2>&1; top=$$?; \
 	wait $$lane; lane=$$?; \
-	tail -1 $(SIGNOFF_RUNS)/fec_lane_release.log $(SIGNOFF_RUNS)/fec_top_release.log; \
+	tail -n 1 $(SIGNOFF_RUNS)/fec_lane_release.log $(SIGNOFF_RUNS)/fec_top_release.log; \
 	test $$lane -eq 0 && test $$top -eq 0
 
-.PHONY: repair-census signoff-lane signoff-top release flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+# Record: write both levels' sign-off figures to runs/signoff.csv, one level after the other
+record:
+	signoff run signoff/fec_lane.toml --record -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_record
+	signoff run signoff/fec_top.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_record
+
+.PHONY: repair-census signoff-lane signoff-top release record flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
 # Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
 # lanes and SRAMs by their views of that corner
