@@ -172,14 +172,14 @@ Skew is given in parentheses.
 =================================================  ======  ============================  ============================  ==================
 Group                                              Sinks   SS (ps)                       FF (ps)                       Limit
 =================================================  ======  ============================  ============================  ==================
-``clk_core`` at the top's flops and SRAM pins      1,938   305.7 to 332.9 (27.2)         177.0 to 192.7 (15.7)         350 ps, skew 80 ps
-``clk_core`` at each lane's flops                  3,726   348.8 to 360.3 (10.8 a lane)  210.8 to 220.3 (9.3 a lane)   590 ps, skew 80 ps
-``clk_core`` at the four lane pins                 4       145.2 to 145.8 (0.6)          89.3 to 89.5 (0.2)            Within 20 ps
-``clk_core`` at both levels                        16,842  305.7 to 360.3 (54.5)         177.0 to 220.3 (43.3)         Skew 100 ps
-``clk_rxN`` at lane N's flops                      990     130.6 to 137.0 (6.3)          76.7 to 83.7 (6.9)            590 ps, skew 80 ps
-``clk_ring`` at the top's flops                    246     306.3 to 314.8 (8.5)          191.6 to 197.5 (5.9)          Skew 80 ps
-``clk_ring`` at each lane's flops                  294     304.3 to 311.3 (3.7 a lane)   189.1 to 195.2 (2.9 a lane)   Skew 80 ps
-``clk_ring`` at both levels                        1,422   304.3 to 314.8 (10.5)         189.1 to 197.5 (8.4)          Skew 100 ps
+``clk_core`` at the top's flops and SRAM pins      1,938   319.9 to 345.9 (26.0)         185.1 to 204.1 (18.9)         350 ps, skew 80 ps
+``clk_core`` at each lane's flops                  3,726   352.2 to 365.5 (10.8 a lane)  212.5 to 224.0 (9.3 a lane)   590 ps, skew 80 ps
+``clk_core`` at the four lane pins                 4       148.5 to 151.0 (2.5)          91.1 to 93.2 (2.1)            Within 20 ps
+``clk_core`` at both levels                        16,842  319.9 to 365.5 (45.6)         185.1 to 224.0 (38.8)         Skew 100 ps
+``clk_rxN`` at lane N's flops                      990     130.8 to 137.2 (6.3)          76.8 to 83.8 (6.9)            590 ps, skew 80 ps
+``clk_ring`` at the top's flops                    246     399.9 to 414.9 (15.1)         252.2 to 261.6 (9.4)          Skew 80 ps
+``clk_ring`` at each lane's flops                  294     399.7 to 407.2 (3.7 a lane)   251.9 to 257.9 (2.9 a lane)   Skew 80 ps
+``clk_ring`` at both levels                        1,422   399.7 to 414.9 (15.3)         251.9 to 261.6 (9.7)          Skew 100 ps
 =================================================  ======  ============================  ============================  ==================
 
 Figures that rest on the SRAM's typical-only view are estimates.
@@ -192,13 +192,13 @@ and their budget of 400 ps maximum and 0 minimum counts from the mean
 ``clk_core`` arrival at the top's own registers. Clock the MAC's capturing
 registers so that ``clk_core`` reaches them at that time, counted from the
 block's ``clk_core`` pin. The top's flops and SRAM clock pins see the clock
-305.7 to 332.9 ps after the pin at SS and 177.0 to 192.7 ps at FF. A MAC
+319.9 to 345.9 ps after the pin at SS and 185.1 to 204.1 ps at FF. A MAC
 clock that arrives later than their mean adds its delay to the hold time that
 the MAC's inputs need, which the 0 ps minimum does not cover. One that
 arrives earlier takes its lead from the 400 ps.
 
 Do not balance the MAC to the lanes' flops or to the mean over both levels.
-The lanes' flops see ``clk_core`` 30 to 40 ps after the top's at FF. When the
+The lanes' flops see ``clk_core`` up to 39 ps after the top's at FF. When the
 flat check counted the MAC budget from the mean over both levels, ten MAC
 outputs missed hold by up to 1.5 ps at FF (``mac0_erase_count[1]``), as the
 port strip's run record shows.
@@ -424,7 +424,8 @@ which the other corners lack, and the view would count the clock port's
 driver into every arc.
 
 The views of both levels take under a minute. A clean build of both levels
-with the whole sign-off (``make signoff``) took 98 minutes here. The hand-off
+with the whole sign-off (``make signoff``) took 98 minutes here on an idle machine, and
+120 minutes beside other runs. The hand-off
 target copies the trunk plan as committed, so run ``make trunk-plan`` after
 the sign-off runs of a new layout.
 
@@ -454,7 +455,10 @@ The following were not run or rest on a model:
 
 * The top's DRC is the kit deck run on 167 of the die's 833 windows, which the
   sign-off command samples. The other windows were not run. Markers in the
-  rules that stock blocks also break are not judged.
+  rules that stock blocks also break are not judged. Of those, the top grid's
+  via arrays of 32 nm cuts in 0.544 µm straps give about 295,000 of
+  ``V6.M7.AUX.2`` and 52,000 of ``V5.M6.AUX.2`` (a via as wide as the metal
+  above it) in the sampled windows.
 * ASAP7 has no LVS deck. The sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no devices. At the top the lanes are traced to
   their pins, and only the lane's sign-off checks them inside.

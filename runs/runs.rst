@@ -369,6 +369,96 @@ beside this table give the paths, the cause and the fix.
      - 0 (router)
      - n/a
      - 10_closure
+   * - Grid probes: 0.288 to 0.608 µm straps, fed at 40 µm points (16 layouts)
+     - fec_top
+     - IR probe on the clean run's routed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11_grid_release
+   * - Grid H1: 0.608 µm straps, M6 on 2.16 µm
+     - fec_top
+     - detailed route, failed (79 violations at the lanes' north pins)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 79 (router)
+     - n/a
+     - 11_grid_release
+   * - Grid H8: 0.544 µm straps, M6 on 2.1384 µm, M7 on 1.664 µm
+     - fec_top
+     - GDS
+     - +66.3 (flow)
+     - 0.0
+     - +14.8 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - 11_grid_release
+   * - Grid H6: 0.544 µm straps, M6 on 2.43 µm, M7 on 2.048 µm
+     - fec_top
+     - GDS, whole sign-off (PASS)
+     - +111.6
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 1,791.8
+     - 11_grid_release
+   * - Clean sign-off, commit 44c0539
+     - fec_top
+     - GDS, whole sign-off (FAIL on record alone: wire length)
+     - +111.6
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 1,791.8
+     - 11_grid_release
+   * - Clean sign-off, commit 5c8b2c7
+     - fec_lane
+     - GDS, whole sign-off (PASS)
+     - +37.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 6,619.5
+     - 11_grid_release
+   * - Clean sign-off, commit 5c8b2c7
+     - fec_top
+     - GDS, whole sign-off (PASS)
+     - +111.6
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 1,791.8
+     - 11_grid_release
+   * - Clean sign-off, commit 5c8b2c7
+     - flat
+     - flat timing (PASS)
+     - +36.5
+     - 0.0
+     - +3.4
+     - n/a
+     - n/a
+     - n/a
+     - 11_grid_release
+   * - Release runs, commit 5c8b2c7
+     - fec_lane, fec_top
+     - signoff run --release ({REL})
+     - +37.0, +111.6
+     - 0.0
+     - +9.0, +12.1
+     - 0
+     - 0
+     - n/a
+     - 11_grid_release
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's
