@@ -406,9 +406,9 @@ Liberty       ``fec_top_slow.lib``,        ``make views-top``, one session for e
                                            propagated and the timing model is written.
 Netlist       ``fec_top.v``                The final netlist of the routed layout, with the
                                            lanes as ``fec_lane`` instances
-SPEF          ``fec_top_SS.spef``,         The extraction of the level's whole sign-off run
-              ``fec_top_TT.spef``,
-              ``fec_top_FF.spef``
+SPEF          ``fec_top_SS.spef``,         The extraction of the level's whole sign-off run;
+              ``fec_top_TT.spef``,         the three files are alike, since one set of RC
+              ``fec_top_FF.spef``          rules serves every corner
 SDC           ``fec_top.func.sdc``,        The constraints of the layout flow and the
               ``fec_top.shift.sdc``        sign-off
 Pin order     ``pin_order_fec_top.rst``,   ``make pin-order``, from the routed layout
@@ -423,9 +423,11 @@ constraints without port drivers, because the drivers name the slow library,
 which the other corners lack, and the view would count the clock port's
 driver into every arc.
 
-The views of both levels take under a minute. A clean build of both levels
-with the whole sign-off (``make signoff``) took 98 minutes here on an idle machine, and
-120 minutes beside other runs. The hand-off
+The views of both levels take under a minute, and ``make handoff`` after a clean
+``make -k signoff`` took 39 seconds at commit ``8633804``. A clean build of both levels
+with the whole sign-off took 98 minutes here on an idle machine at ``e425260``, 120 minutes
+beside other runs at ``5c8b2c7``, and 113 minutes at ``8633804`` beside a record run of the
+lane; the release runs of both levels then took 68 minutes. The hand-off
 target copies the trunk plan as committed, so run ``make trunk-plan`` after
 the sign-off runs of a new layout.
 

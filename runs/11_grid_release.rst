@@ -315,3 +315,49 @@ scripts/trunk_plan.py.
 
 The picture (``scripts/layout_picture.py`` on the top's routed DEF of this run) shows the
 placed cells by unit; the power grid is not drawn.
+
+Second clean run, record and release
+------------------------------------
+
+The first release runs, started by hand on the databases of the clean run of ``5c8b2c7``
+together with a record run of the lane, did not finish: the machine stopped, and its build
+folders were lost with it. On the replaced machine, one ``make -k signoff`` from a clean
+clone of ``8633804`` (the build inputs of ``5c8b2c7``; the commits between change the
+Makefile's ``release`` and ``record`` targets and the records) exited 0 after 113 minutes
+15 seconds, with the same lines as above. Every figure of both sign-off runs, the flat
+timing table, the clock check and the trunk plan generated from it equal those of the clean
+run of ``5c8b2c7`` to the last digit.
+
+Beside the top's sign-off, ``signoff run signoff/fec_lane.toml --record -j 4`` on the same
+lane renewed the lane's rows of runs/signoff.csv, which still held the figures of an earlier
+lane layout (setup +54.4 ps, hold +16.1 ps, cell area 6,678.0 µm²), within the record's
+bounds but not the signed-off layout's:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=6619.5 wire_length_um=2.1442e+05 power_mw=13.651 period_ns=0.888 setup_slack_ns=0.036951 hold_slack_ns=0.009013 ...
+   SIGNOFF PASS fec_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Then ``make release`` ran the release bars of both levels side by side on the clone's
+databases, with the renewed runs/signoff.csv, in 68 minutes 15 seconds, on an otherwise idle machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the sign-off runs' and the renewed record. ``make handoff`` then built the
+hand-off set of both levels in 39 seconds; its pin orders equal the committed tables in
+``doc/``, and the trunk plan that scripts/trunk_plan.py wrote from this run's clock check
+equals runs/trunk_plan.rst.
+
+What was not run or checked
+---------------------------
+
+* The design review's R15 stays open: the top's port-strip path measures up to 221.4 ps at
+  SS, about 35 ps past what the lane's 650 ps DSP-input maximum leaves; restating it needs a
+  change of the lane's constraints and a new lane sign-off, which this work did not make.
+* The grid probes ran on scratch copies of the routed database with scratch scripts that are
+  not in the project; only the chosen grid (H6) is built by the flow.
+* The top's DRC covers the 167 windows that the sign-off command samples, not the whole die.
+* The cause of the top clk_ring tree's longer insertion with the new grid was not traced.

@@ -449,9 +449,59 @@ beside this table give the paths, the cause and the fix.
      - n/a
      - n/a
      - 11_grid_release
-   * - Release runs, commit 5c8b2c7
+   * - Release runs, commit 5c8b2c7, first try
      - fec_lane, fec_top
-     - signoff run --release ({REL})
+     - signoff run --release (not finished: the machine stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11_grid_release
+   * - Clean sign-off, commit 8633804, replaced machine
+     - fec_lane
+     - GDS, whole sign-off (PASS)
+     - +37.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 6,619.5
+     - 11_grid_release
+   * - Clean sign-off, commit 8633804, replaced machine
+     - fec_top
+     - GDS, whole sign-off (PASS)
+     - +111.6
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 1,791.8
+     - 11_grid_release
+   * - Clean sign-off, commit 8633804, replaced machine
+     - flat
+     - flat timing (PASS)
+     - +36.5
+     - 0.0
+     - +3.4
+     - n/a
+     - n/a
+     - n/a
+     - 11_grid_release
+   * - Lane record run, commit 8633804
+     - fec_lane
+     - signoff run --record (PASS)
+     - +37.0
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 6,619.5
+     - 11_grid_release
+   * - Release runs, commit 8633804 with the renewed record
+     - fec_lane, fec_top
+     - signoff run --release (PASS, both levels)
      - +37.0, +111.6
      - 0.0
      - +9.0, +12.1

@@ -10,7 +10,7 @@ search with Forney at eight symbols a cycle. The top (`fec_top`) buffers each la
 codewords in two 128x64 register files, applies the corrections and drives four 80-bit
 streams to the MAC, with a regionally gated clock trunk and a register ring.
 
-![fec_top routed: the four lanes on the port strip along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_routed.png)
+![fec_top routed: the four lanes on the port strip along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_release.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the verification plan is in
@@ -20,18 +20,18 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
-Not signed off. One `make -k signoff` from a clean clone of commit `e425260`, with an
-empty build folder, gave SIGNOFF PASS at `fec_lane` (27 checks) and 29 passing checks at
-`fec_top`, whose verdict was FAIL on the check `record` alone: `runs/signoff.csv` still held
-the top's setup slack of the layout before the port strip's supply straps (+75.4 ps against
-+101.0 ps). The file has been renewed from that layout since. Every own script passed on that
-run, the reset and floorplan checks by their own targets in the same clone, since
-`make signoff` did not include them then; it does now. After it, a probe fed the top's grid at the specification's feed points, 40 µm apart on
-the M7 straps, in place of every M7 strap: the drop was 5.0% at an SRAM, over the top's 2%.
-The top's sign-off configuration now uses those points, and the two IR rows stand open in
-`signoff/pending`. The figures below come from the clean run (records in
-[runs/10_closure.rst](runs/10_closure.rst) and [runs/](runs/runs.rst)) unless the last column
-names another.
+Signed off, release 1.0 (see [Release 1.0](#release-10)). One `make -k signoff` from a clean
+clone of commit `5c8b2c7`, with an empty build folder, gave SIGNOFF PASS at `fec_lane`
+(27 checks) and at `fec_top` (30 checks), and every own script passed: the repair census,
+the scan flush of all 35 chains on the routed netlists, the gated share, the Vt mix, flat
+timing in both modes at SS, TT and FF, the clock targets in both modes at SS and FF, the
+idle-power ratio, the reset check and the floorplan and channel check. A second clean run,
+from a clone of commit `8633804` on a replaced machine (the same build inputs), passed the
+same way with every figure equal to the last digit, and `signoff run --release` then passed
+on both levels from its databases. `signoff/pending` holds no row. The figures below come
+from the clean run of `5c8b2c7` and equal those of `8633804` (records in
+[runs/11_grid_release.rst](runs/11_grid_release.rst) and [runs/](runs/runs.rst)) unless the
+last column names another.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,25 +39,25 @@ names another.
 | Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | top sign-off, workload run |
 | Key-equation processing elements | 8 to 24 | 8 | 01_first_synthesis |
 | Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | lane sign-off |
-| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,187 routed (8 SRAMs apart) | top sign-off |
-| Block cells | first estimate about 118,000; corrected plan about 178,000 | 207,975 routed (4 lanes and the top) | Vt mix check, routed netlists |
+| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,220 routed (8 SRAMs apart) | top sign-off |
+| Block cells | first estimate about 118,000; corrected plan about 178,000 | 208,008 routed (4 lanes and the top) | Vt mix check, routed netlists |
 | clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | lane sign-off |
-| clk_core setup and hold, top | 0 at sign-off | setup +101.0 ps, hold +18.3 ps, both modes, SS/TT/FF | top sign-off |
-| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +1.0 ps (shift FF), both modes, SS/TT/FF | flat timing |
-| clk_core insertion, top flops and SRAM pins | at most 350 ps | 305.7 to 332.9 ps at SS | clock check |
-| clk_core insertion, lane flops | at most 590 ps | 348.8 to 360.3 ps at SS | clock check |
-| Lane clock pins matched | within 20 ps | 0.6 ps at SS, 0.2 ps at FF | clock check |
-| clk_rx insertion | at most 590 ps | 130.6 to 137.0 ps at SS | clock check |
-| Skew within a level | at most 80 ps | 27.2 ps (top clk_core), 10.8 ps (lane clk_core), 8.5 ps (top clk_ring) at SS | clock check |
-| Skew across the hierarchy | at most 100 ps | 54.5 ps clk_core, 10.5 ps clk_ring at SS | clock check |
+| clk_core setup and hold, top | 0 at sign-off | setup +111.6 ps, hold +12.1 ps, both modes, SS/TT/FF | top sign-off |
+| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +3.4 ps (shift FF), both modes, SS/TT/FF | flat timing |
+| clk_core insertion, top flops and SRAM pins | at most 350 ps | 319.9 to 345.9 ps at SS | clock check |
+| clk_core insertion, lane flops | at most 590 ps | 352.2 to 365.5 ps at SS | clock check |
+| Lane clock pins matched | within 20 ps | 2.5 ps at SS, 2.1 ps at FF | clock check |
+| clk_rx insertion | at most 590 ps | 130.8 to 137.2 ps at SS | clock check |
+| Skew within a level | at most 80 ps | 26.0 ps (top clk_core), 10.8 ps (lane clk_core), 15.1 ps (top clk_ring) at SS | clock check |
+| Skew across the hierarchy | at most 100 ps | 45.6 ps clk_core, 15.3 ps clk_ring at SS | clock check |
 | Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | floorplan check, lane sign-off |
 | Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | floorplan check |
 | Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | top sign-off (goals) |
 | Layers | lanes M1 to M5, top to M7 | as set and as routed | sign-off routing check |
 | Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | gating check, routed netlists |
 | SLVT share | at most 25% of cells | 0% | Vt mix check, routed netlists |
-| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 0.78% fed over every M7 strap, **5.02% fed at the 40 µm points (open)** | lane and top sign-off; feed-point probe |
-| Idle against full-load cell power | at most 15% | 8.20% (4.970 mW against 60.577 mW) | power ratio |
+| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 1.85% (VDD) and 1.80% (VSS), fed at the 40 µm points | lane and top sign-off |
+| Idle against full-load cell power | at most 15% | 8.34% (5.066 mW against 60.717 mW) | power ratio |
 | Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | top sign-off |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | lane and top sign-off |
 | Scan flush | every chain, routed netlists | 35 chains of both levels flushed | scan flush, routed netlists |
@@ -69,29 +69,31 @@ low-power state stops a lane's whole clk_core at that gate, which is what the id
 rests on; the stage gates alone, which close between codewords while a lane runs, cover 87.0%
 of a lane's clk_core flops.
 
-What is closed: the reference model, the RTL of every unit, the top-level testbench, the
-constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
-strip where every south port has a top buffer and a wire, the hand-off views and pin orders,
-the clk_core trunk with its taps matched within 0.4 ps, the lane's whole sign-off, every
-check of the top's sign-off in the clean run but `record` (since renewed), and every own
-check on the routed layouts.
+Every target above is met in the clean run. What is closed: the reference model, the RTL of
+every unit, the top-level testbench, the constraints of both levels in both modes, both
+levels routed to GDS with the lanes on a port strip where every south port has a top buffer
+and a wire, the top's grid fed at the specification's 40 µm points, the whole sign-off of
+both levels and their release runs, every own check on the routed layouts, and the hand-off
+set (views, pin orders, trunk plan and [integration notes](doc/integration.rst)).
 
-What is open:
+Still open, outside the sign-off:
 
-- `fec_top:ir:drop/VDD` and `drop/VSS` in `signoff/pending`: 5.02% and 4.96% at
-  `u_buffer2/u_sram_high.u_macro` with the grid fed at the specification's 40 µm points,
-  against the top's 2%. The grid around the SRAM pairs must be strengthened, and the whole
-  sign-off run again.
-- A clean `make signoff` that passes at both levels, which needs the item above.
-- The lane's DSP-input maximum, which the design review (R15) asks to restate with room for
-  the top's hold cells; the timed paths have +519.6 ps of setup at SS.
-- Release 1.0, which follows the clean sign-off.
+- The design review's R15: the top's port-strip path with its hold cells measures up to
+  221.4 ps at SS, about 35 ps past the 50 ps plus clk_rx insertion that the lane's 650 ps
+  DSP-input maximum allows. The timed paths are met (the top's sign-off times them against
+  the lane's view, with over 500 ps of setup at the lane pins), but restating the lane's
+  maximum changes its constraints and needs a new lane sign-off.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
-[doc/verification.rst](doc/verification.rst). The flat hold margin in the shift mode at FF is
-1.0 ps, from `scan_in[5]` into lane 0's FIFO. Counted with the fixed 2 mW of each SRAM, which
-the specification sets for the IR drop and which no activity moves, the whole block's idle
-power would be 17.4% of its sustained power; the judged figure is the cells' (8.2%).
+[doc/verification.rst](doc/verification.rst). The top's clk_core insertion at SS is 345.9 ps,
+4.1 ps under its 350 ps cap; it rose by 13 ps with the strengthened grid. The flat hold
+margin in the shift mode at FF is 3.4 ps, from `scan_in[5]` into lane 0's FIFO. The grid's
+via arrays of 32 nm cuts in 0.544 µm straps give about 295,000 markers of `V6.M7.AUX.2` and
+52,000 of `V5.M6.AUX.2` in the windows that the top's DRC samples (12 and 5,300 before);
+these are rule classes that stock blocks also break, which the sign-off does not judge.
+Counted with the fixed 2 mW of each SRAM, which the specification sets for the IR drop and
+which no activity moves, the whole block's idle power would be 17.5% of its sustained power;
+the judged figure is the cells' (8.34%).
 
 ## RTL freeze
 
@@ -114,20 +116,26 @@ with the RTL, the sign-off command's early checks on both levels, the floorplan 
 check, and the project's own checks on the placed netlists (reset from an unknown state,
 scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on this
 machine's 15 cores, idle otherwise, it took 18 minutes 40 seconds at commit `ebce916`; the
-mutants are its longest part.
+mutants are its longest part. At commit `9052219` it passed in 22 minutes 51 seconds, with a
+top sign-off on 10 cores running beside it.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
 `build/signoff/fec_top_full` on 10), then `make layout-checks`: the repair census, the
 scan flush on the routed netlists, the gated share and Vt mix, flat timing, the clock
-targets and the idle-power ratio. A run that is OPEN or FAIL stops make, hence `-k`.
-From a clean clone it took 98 minutes on this machine (runs/10_closure.rst).
+targets and the idle-power ratio, and last the reset and floorplan checks. A run that is
+OPEN or FAIL stops make, hence `-k`. From a clean clone it took 120 minutes at `5c8b2c7`
+and 113 minutes at `8633804`, each beside other runs (runs/11_grid_release.rst). After it,
+`make release` runs the sign-off command's release bars on both levels side by side
+(`build/signoff/*_release`, 68 minutes at `8633804`), which compare their figures
+with `runs/signoff.csv`; `make record` writes that file again from runs of their own.
 
 Other targets: `make place-lane` and `make place-top` (the top with an abstract of the
 placed lane); the lane's back end, `make cts-lane`, `grt-lane`, `route-lane`,
 `final-lane` (GDS) and `views-lane` (LEF and Liberty at three corners, one session a
 corner); the top's `make trunk-top`, `cts-top`, `grt-top`, `route-top`, `final-top` (GDS
-with the lanes merged), `views-top` and `trunk-plan`, which read the lane's views;
+with the lanes merged) and `views-top`, which read the lane's views; `make trunk-plan`
+(runs/trunk_plan.rst, from the flat clock check of both levels' sign-off runs);
 `make pin-order` (the pin tables in `doc/`), `make handoff` (the hand-off set under
 `build/handoff`), `make equiv-lane`, `make own-checks` and each of the layout checks by
 name. Each stage is redone only when the content of its inputs changes. `build/` may be a
@@ -135,6 +143,42 @@ link to a cache folder.
 
 The solver's size is a design define: `+define+SOLVER_PE_COUNT=12` (8 to 24) builds
 another variant; the default is 8.
+
+## Release 1.0
+
+Release 1.0 is the commit that first carries this section, named at its end. Its design,
+constraints and flow are those of commit `5c8b2c7`, signed off from a clean clone. The
+commits since change the Makefile's `release` and `record` targets, which run only the
+sign-off command, and add records and documents: this README, the run records, the trunk
+plan generated from the clean run, and the lane's figures in `runs/signoff.csv`, renewed by
+a record run. The release bars ran on a clean clone of `8633804` after its own clean
+`make -k signoff`, with `runs/signoff.csv` as renewed, which is the release commit's tree
+apart from documents and run records:
+
+    SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the table's. `make handoff` then built the hand-off set in 39 seconds.
+
+It contains:
+
+- `fec_lane` and `fec_top` routed to GDS, the top with its four lanes merged, signed off at
+  SS, TT and FF in the `func` and `shift` modes;
+- the hand-off set of both levels: GDS, LEF, Liberty at SS, TT and FF (one session a
+  corner), the final netlists, SPEF at each extraction corner, the SDC of each mode, the pin
+  orders and the clk_core trunk plan;
+- the specification, the interface and integration notes, the verification plan, the design
+  review, and the run records.
+
+To rebuild it from a clean checkout of the release commit, with the tools in
+[tools/README.rst](tools/README.rst) and the sign-off command installed:
+
+    make -k signoff      # both levels to GDS, their sign-off and the own checks
+    make release         # the release bars on both levels
+    make trunk-plan      # the trunk plan from the clock check
+    make handoff         # the hand-off set, under build/handoff
+
+The views are generated, never committed.
 
 ## Tools
 
