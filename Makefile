@@ -235,7 +235,7 @@ early-top: synth-top
 # Functional sign-off in two runs side by side: lock, design, testbench and mutants in one, and
 # coverage in the other
 function-bench:
-	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/bench
+	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j 10 --out $(CI_DIR)/bench
 
 function-coverage:
 	signoff run signoff/fec_top.toml --only coverage -j 2 --out $(CI_DIR)/coverage
@@ -245,7 +245,7 @@ function-check: function-bench function-coverage
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command. The two functional runs (8 cores together) and the layout's steps
+# The README's test command. The two functional runs (12 cores together) and the layout's steps
 # (8 threads, one step at a time, about 8 minutes) go side by side.
 ci:
 	$(MAKE) -j 4 model-check function-bench function-coverage ci-layout
