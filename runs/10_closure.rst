@@ -274,11 +274,21 @@ CI
    * - Two functional runs: testbench and mutants on 6 cores, coverage on 2 (commit ``ebce916``)
      - 18 min 40 s
      - idle
+   * - The same, on the replaced machine (commit ``3e6c923``)
+     - 20 min 2 s
+     - idle
+   * - Two functional runs: testbench and mutants on 10 cores, coverage on 2 (commit ``5e52ad5``)
+     - 16 min 14 s
+     - idle
 
 Before this work CI took 27 to 32 minutes, run one step after another. The layout's steps take
 about 8 minutes of it now. The mutants took 7 minutes when they followed coverage in the same
 run and 15 to 18 minutes otherwise, and coverage alone 10 to 16 minutes whatever its cores, so
-no arrangement tried went much below 18 minutes. Every arrangement passed.
+no arrangement tried went much below 18 minutes. On the replaced machine the same arrangement
+took 20 minutes 2 seconds: the layout's steps ended after 8 minutes, and the mutants on 6 cores
+then ran alone for 12 more (their bench compiled for 6 minutes and their 120 runs took 7).
+On 10 cores they ended with coverage, and CI took 16 minutes 14 seconds with the same
+survivors and verdicts. Every arrangement passed.
 
 Not run or not judged
 ---------------------

@@ -115,9 +115,10 @@ placement with its constraint, macro and supply checks, the equivalence of that 
 with the RTL, the sign-off command's early checks on both levels, the floorplan and scan
 check, and the project's own checks on the placed netlists (reset from an unknown state,
 scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on this
-machine's 15 cores, idle otherwise, it took 18 minutes 40 seconds at commit `ebce916`; the
-mutants are its longest part. At commit `9052219` it passed in 22 minutes 51 seconds, with a
-top sign-off on 10 cores running beside it.
+machine's 15 cores, idle otherwise, it took 16 minutes 14 seconds at commit `5e52ad5`, with
+the testbench and mutant run on 10 cores and coverage on 2 beside the layout's steps (20
+minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
+[runs/10_closure.rst](runs/10_closure.rst)). The mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
@@ -179,6 +180,9 @@ To rebuild it from a clean checkout of the release commit, with the tools in
     make handoff         # the hand-off set, under build/handoff
 
 The views are generated, never committed.
+
+Release 1.0 is commit `3e6c923`, tagged `v1.0`. The commits after it give CI's testbench and
+mutant run more cores and update this README; none changes the design, constraints or flow.
 
 ## Tools
 
