@@ -32,7 +32,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # Bar the flops without a scan twin, the scan flops that the layout puts in, and every clock
 # gate but the one that the RTL instantiates
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICGx1_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67DC*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICGx1_* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67DC*}
 
 # Keep every register of the text, in its own polarity
 set_register_policy keep
