@@ -4,7 +4,9 @@
     "rtl/fec_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_fall.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_fall.sv",
     "rtl/gray_event_counter.sv",
     "rtl/gf_divider.sv",
     "rtl/lane_rx_precode.sv",

@@ -1049,6 +1049,74 @@ ports. The lane pads its DSP inputs only to its own budgets, 0 ps in
 the lane's own needs. Before the strip, these nets joined the lane pins by
 abutment, and the lane carried the padding counted from its pin.
 
+Register ring timing
+====================
+
+``clk_ring`` carries 300 ps of hold uncertainty, far more than a flop and a
+short wire give. A path that launches and captures on the same edge of it
+needs about 300 ps of added delay, about nine hold buffers at the fast
+corner. The ring logic of both levels is therefore built in two phases.
+Every rising-edge register of ``clk_ring`` reads only ports and
+falling-edge registers, and every falling-edge register reads only
+rising-edge registers. A path from one edge to the other has half a period,
+5 ns, for setup and for hold alike, so its hold check is met by
+construction and the hold uncertainty leaves 4.7 ns.
+
+A rising-edge register that rising-edge logic reads has a falling-edge copy,
+``NAME_fall``, and the logic reads the copy. The copy holds at each rising
+edge the value that the register held, so each node behaves cycle for cycle
+as a single-edge design and passes a byte in one cycle. A register that
+keeps its value takes it from its copy, which replaces the hold loop of an
+enabled register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Held by
+   * - A ring register into itself (hold, byte position, CONTROL and its
+       offered copy, the request toggle)
+     - Its falling-edge copy
+   * - Between the ring node's registers (command, read value, target
+       register)
+     - The falling-edge copy of the register that launches the path
+   * - Event counter, the base register that a clear moves (lane counters and
+       the top's OVERFLOW counts)
+     - ``dst_base_fall``, which also gives the count that a read returns
+   * - Synchronizers into ``clk_ring`` (Gray counts, the CONTROL
+       acknowledge, STATUS, the top's gate status)
+     - A rising-edge first stage and a falling-edge second stage
+       (``sync_2ff_fall``)
+   * - Reset synchronizers of ``clk_ring``
+     - Two rising-edge stages, asserted asynchronously, then a falling-edge
+       stage that the ring's registers read (``reset_sync_fall``)
+   * - Lane 3 to the top node
+     - The top node takes the byte on the falling edge, half a period after
+       lane 3 launched it, and its registers read that stage
+   * - Scan shift on the ``clk_ring`` chains
+     - Each hop runs from a scan flop through its falling-edge copy, or a
+       lockup flop that the stitcher adds where the flop has none, to the
+       next scan flop (see `Scan`_)
+   * - ``ring_in_*`` and ``ring_out_*`` of a lane, the top's ``ring_out_*``,
+       and the scan ports of the ``clk_ring`` chains
+     - Hold buffers, as below
+
+The second stage of a ``clk_ring`` synchronizer resolves for half a period,
+about 4.9 ns at 100 MHz, which is still far beyond the flop's resolution
+time. A value that crosses into ``clk_ring`` is seen one ``clk_ring`` cycle
+earlier than through two rising-edge stages. A reset that is asserted
+reaches the ring's registers through the falling-edge stage, at most one
+cycle later than before, and its release is seen on the same cycle.
+
+The ports keep their hold buffers, and the budgets are their cause. An input
+may change at 0 ps and must be taken by 5 ns, and an output must not change
+before 0 ps and must be valid by 5 ns, each against 300 ps of uncertainty.
+A capture edge would have to lie between 5.3 ns and 9.7 ns after the launch
+edge, and neither edge of ``clk_ring`` does, so the lane delays each ring
+and ring-chain scan input by about 300 ps behind its pin and each such
+output ahead of it. The top node's ``ring_out_*`` is padded the same way.
+
 Floorplan
 =========
 
@@ -1189,6 +1257,16 @@ holds at most 1,000 flops, never mixes clock domains, and never includes a
 synchronizer or reset-synchronizer flop. Chains are stitched by location
 after the first global placement. ``scan_en`` is the test enable of all clock
 gates.
+
+On ``clk_ring`` each shift hop would meet the 300 ps hold uncertainty, so
+the stitcher runs every hop through a falling-edge flop. After a scan flop
+that has a falling-edge copy (see `Register ring timing`_), the next scan
+flop's scan input takes the copy's output. The copy is not a scan flop: it
+copies its scan flop in shift as in function, so the chain still moves one
+scan flop a cycle and every scan flop keeps its own value. The flops
+without a copy (``ring_out_*``) go last in the chain, each followed by a
+lockup flop (``scan_lockup_*``, ``DFFLQNx1``) but the final one, which drives
+the scan output.
 
 Each lane has 8 scan ports (``scan_in`` and ``scan_out``, 8 bits each). With
 at most 1,000 flops a chain, the lane's flops need 6 chains: 4 on

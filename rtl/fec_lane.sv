@@ -125,7 +125,8 @@ module fec_lane
     .sync_rst_n (rx_rst_n)
   );
 
-  reset_sync u_reset_ring (
+  // Release the ring resets from a falling-edge stage, as the ring reads no rising-edge register
+  reset_sync_fall u_reset_ring (
     .clk        (clk_ring),
     .async_rst_n(rst_ring_n),
     .sync_rst_n (ring_rst_n)
@@ -146,7 +147,7 @@ module fec_lane
   );
 
   // Zero the counters while their clk_core side is in reset
-  reset_sync u_reset_core_ring (
+  reset_sync_fall u_reset_core_ring (
     .clk        (clk_ring),
     .async_rst_n(rst_core_n),
     .sync_rst_n (core_in_ring_rst_n)

@@ -23,6 +23,7 @@ module gray_event_counter #(
   logic [WIDTH-1:0] dst_gray;
   logic [WIDTH-1:0] dst_binary;
   logic [WIDTH-1:0] dst_base;
+  logic [WIDTH-1:0] dst_base_fall;
 
   // Count events in the source domain, one at most a cycle.
   // The carry into the upper half comes from a register that marks a full lower half, so that
@@ -45,7 +46,7 @@ module gray_event_counter #(
   end
 
   // Synchronize the Gray count, one bit changing at a time
-  sync_2ff #(.WIDTH(WIDTH)) u_sync (
+  sync_2ff_fall #(.WIDTH(WIDTH)) u_sync (
     .clk     (dst_clk),
     .async_in(src_gray),
     .sync_out(dst_gray)
@@ -59,15 +60,24 @@ module gray_event_counter #(
     end
   end
 
-  // Clear by moving the base to the synchronized count
+  // Clear by moving the base to the synchronized count.
+  // The destination clock carries 300 ps of hold uncertainty, so the base register reads only
+  // falling-edge registers: the count, and its own copy in place of a hold loop. dst_rst_n,
+  // dst_src_in_reset and dst_clear must come from falling-edge registers or ports too.
   always_ff @(posedge dst_clk) begin
     if (dst_src_in_reset) begin
       dst_base <= '0;
     end else if (!dst_rst_n || dst_clear) begin
       dst_base <= dst_binary;
+    end else begin
+      dst_base <= dst_base_fall;
     end
   end
 
-  assign dst_count = dst_binary - dst_base;
+  always_ff @(negedge dst_clk) begin
+    dst_base_fall <= dst_base;
+  end
+
+  assign dst_count = dst_binary - dst_base_fall;
 
 endmodule

@@ -43,6 +43,11 @@ module lane_ring_node (
   logic                serve_write;
   logic [2:0]          target;
   logic [15:0]         read_value;
+  logic [1:0]          position_fall;
+  logic                serve_read_fall;
+  logic                serve_write_fall;
+  logic [2:0]          target_fall;
+  logic [15:0]         read_value_fall;
   logic                command_done;
   logic [2:0]          command_hop;
   logic                serve;
@@ -53,12 +58,18 @@ module lane_ring_node (
   logic                control_bypass;
   logic                control_dirty;
   logic                control_request;
+  logic [3:0]          control_limit_fall;
+  logic                control_bypass_fall;
+  logic                control_dirty_fall;
+  logic                control_request_fall;
   logic                control_acknowledge;
   logic                acknowledge_seen;
   logic                request_seen;
   logic                offer_idle;
   logic [3:0]          offered_limit;
   logic                offered_bypass;
+  logic [3:0]          offered_limit_fall;
+  logic                offered_bypass_fall;
   logic                status_stopped;
   logic                status_low_power;
   logic [COUNTERS-1:0] core_event;
@@ -78,6 +89,11 @@ module lane_ring_node (
 
   // Ring path
 
+  // Every rising-edge register below reads ports and falling-edge registers only, because
+  // clk_ring carries 300 ps of hold uncertainty. A register that rising-edge logic reads has a
+  // falling-edge copy, which holds at the next rising edge the value that the register itself
+  // held, so the node behaves cycle for cycle as a single-edge design.
+
   // Decode the command byte
   assign command_done = ring_in_data[6];
   assign command_hop = ring_in_data[5:3];
@@ -95,7 +111,7 @@ module lane_ring_node (
   end
 
   // Write when the last byte of a served write passes
-  assign write_strobe = position == 2'd2 && !ring_in_frame && serve_write;
+  assign write_strobe = position_fall == 2'd2 && !ring_in_frame && serve_write_fall;
 
   // Forward every byte after one register, replacing the data of a served read
   always_ff @(posedge clk_ring) begin
@@ -109,6 +125,11 @@ module lane_ring_node (
       read_value <= '0;
     end else begin
       ring_out_frame <= ring_in_frame;
+      position <= position_fall;
+      serve_read <= serve_read_fall;
+      serve_write <= serve_write_fall;
+      target <= target_fall;
+      read_value <= read_value_fall;
       if (ring_in_frame) begin
         ring_out_data <= forwarded_command;
         position <= 2'd1;
@@ -116,16 +137,24 @@ module lane_ring_node (
         serve_write <= serve && ring_in_data[7];
         target <= ring_in_data[2:0];
         read_value <= register_value[ring_in_data[2:0]];
-      end else if (position == 2'd1) begin
-        ring_out_data <= serve_read ? read_value[15:8] : ring_in_data;
+      end else if (position_fall == 2'd1) begin
+        ring_out_data <= serve_read_fall ? read_value_fall[15:8] : ring_in_data;
         position <= 2'd2;
-      end else if (position == 2'd2) begin
-        ring_out_data <= serve_read ? read_value[7:0] : ring_in_data;
+      end else if (position_fall == 2'd2) begin
+        ring_out_data <= serve_read_fall ? read_value_fall[7:0] : ring_in_data;
         position <= 2'd0;
       end else begin
         ring_out_data <= ring_in_data;
       end
     end
+  end
+
+  always_ff @(negedge clk_ring) begin
+    position_fall <= position;
+    serve_read_fall <= serve_read;
+    serve_write_fall <= serve_write;
+    target_fall <= target;
+    read_value_fall <= read_value;
   end
 
   // Registers
@@ -135,20 +164,23 @@ module lane_ring_node (
     if (!ring_rst_n) begin
       control_limit <= ERASE_LIMIT_RESET;
       control_bypass <= 1'b0;
-    end else if (write_strobe && target == REG_CONTROL) begin
+    end else if (write_strobe && target_fall == REG_CONTROL) begin
       control_limit <= ring_in_data[3:0];
       control_bypass <= ring_in_data[4];
+    end else begin
+      control_limit <= control_limit_fall;
+      control_bypass <= control_bypass_fall;
     end
   end
 
   // Offer CONTROL to clk_rx, one copy at a time
-  sync_2ff #(.WIDTH(1)) u_sync_acknowledge (
+  sync_2ff_fall #(.WIDTH(1)) u_sync_acknowledge (
     .clk     (clk_ring),
     .async_in(control_acknowledge),
     .sync_out(acknowledge_seen)
   );
 
-  assign offer_idle = control_request == acknowledge_seen;
+  assign offer_idle = control_request_fall == acknowledge_seen;
 
   // Hold the offered copy until clk_rx acknowledges it, so that a write is not lost while clk_rx is
   // slow or stopped
@@ -159,21 +191,34 @@ module lane_ring_node (
       offered_limit <= ERASE_LIMIT_RESET;
       offered_bypass <= 1'b0;
     end else begin
-      if (write_strobe && target == REG_CONTROL) begin
+      control_dirty <= control_dirty_fall;
+      control_request <= control_request_fall;
+      offered_limit <= offered_limit_fall;
+      offered_bypass <= offered_bypass_fall;
+      if (write_strobe && target_fall == REG_CONTROL) begin
         control_dirty <= 1'b1;
       end else if (offer_idle) begin
         control_dirty <= 1'b0;
       end
-      if (offer_idle && control_dirty) begin
-        control_request <= !control_request;
-        offered_limit <= control_limit;
-        offered_bypass <= control_bypass;
+      if (offer_idle && control_dirty_fall) begin
+        control_request <= !control_request_fall;
+        offered_limit <= control_limit_fall;
+        offered_bypass <= control_bypass_fall;
       end
     end
   end
 
+  always_ff @(negedge clk_ring) begin
+    control_limit_fall <= control_limit;
+    control_bypass_fall <= control_bypass;
+    control_dirty_fall <= control_dirty;
+    control_request_fall <= control_request;
+    offered_limit_fall <= offered_limit;
+    offered_bypass_fall <= offered_bypass;
+  end
+
   // Synchronize STATUS
-  sync_2ff #(.WIDTH(2)) u_sync_status (
+  sync_2ff_fall #(.WIDTH(2)) u_sync_status (
     .clk     (clk_ring),
     .async_in({low_power_seen, rx_stopped}),
     .sync_out({status_low_power, status_stopped})
@@ -184,7 +229,7 @@ module lane_ring_node (
     for (int r = 0; r < 8; r++) begin
       register_value[r] = '0;
     end
-    register_value[REG_CONTROL] = {11'd0, control_bypass, control_limit};
+    register_value[REG_CONTROL] = {11'd0, control_bypass_fall, control_limit_fall};
     for (int c = 0; c < COUNTERS; c++) begin
       register_value[c+1] = counter_value[c];
     end
@@ -238,7 +283,7 @@ module lane_ring_node (
 
   // Count in clk_core and read in clk_ring
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-    assign counter_clear[c] = write_strobe && target == 3'(c + 1);
+    assign counter_clear[c] = write_strobe && target_fall == 3'(c + 1);
 
     gray_event_counter #(.WIDTH(16)) u_counter (
       .src_clk         (clk_core),

@@ -44,15 +44,15 @@ module top_reset (
     .sync_rst_n (region_sync_rst_n[3])
   );
 
-  // Ring logic
-  reset_sync u_ring_sync (
+  // Ring logic, released from a falling-edge stage, as the ring reads no rising-edge register
+  reset_sync_fall u_ring_sync (
     .clk        (clk_ring),
     .async_rst_n(rst_ring_n),
     .sync_rst_n (ring_sync_rst_n)
   );
 
   // Core reset as seen by the overflow counters' ring side
-  reset_sync u_core_ring_sync (
+  reset_sync_fall u_core_ring_sync (
     .clk        (clk_ring),
     .async_rst_n(rst_core_n),
     .sync_rst_n (core_rst_in_ring_n)

@@ -27,9 +27,11 @@ module gray_event_counter_tb;
   always #444 src_clk = !src_clk;
   always #5000 dst_clk = !dst_clk;
 
-  // Drive events at random, several bursts long enough to carry into the upper half
+  // Hold both resets across destination edges, which take the reset synchronously, then drive
+  // events at random, several bursts long enough to carry into the upper half
   initial begin
-    repeat (4) @(posedge src_clk);
+    repeat (3) @(posedge dst_clk);
+    @(posedge src_clk);
     src_rst_n <= 1'b1;
     dst_rst_n <= 1'b1;
     for (int cycle = 0; cycle < 200000; cycle++) begin
