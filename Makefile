@@ -321,7 +321,7 @@ TOP_BE_FLOW = $(PNR) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_DIR) NUM_CORES=
 TOP_HOOKS := $(PROJECT_DIR)/flow/fec_top
 
 # Repair, the trunk with its gates, and detailed placement around them
-$(TOP_DIR)/trunk.stamp: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+$(TOP_DIR)/trunk.stamp: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_LANE_VIEWS)/fec_lane.lef FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 	  $(TOP_HOOKS)/pre_detail_place.tcl $(TOP_HOOKS)/trunk.tcl $(TOP_LANE_VIEW_FILES) --text "$(TOP_BE_SETTINGS)"
 

@@ -160,11 +160,76 @@ foreach chain $chains {
   dict set next_port $root [expr {$position + 1}]
 }
 
-# Stitch: SI from the port or the previous flop's QN, the last QN to the port
+# Find the falling-edge copy of each scan flop: a plain falling-edge flop whose D is the scan
+# flop's output, straight or through one inverter or buffer
+proc output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set falling_copies {}
+foreach inst [$block getInsts] {
+  if {![string match DFFLQN* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver ne "NULL" && [string match SDFH* [[$driver getMaster] getName]] \
+      && ![dict exists $falling_copies [$driver getName]]} {
+    dict set falling_copies [$driver getName] $inst
+  }
+}
+puts "Scan: [dict size $falling_copies] scan flops have a falling-edge copy"
+
+# In a domain whose hold uncertainty is wider than a flop and a wire, each hop runs from a scan
+# flop to a falling-edge flop and on to the next scan flop, so that every shift path is half a
+# period long. The hop takes the flop's own falling-edge copy where it has one, which shifts as it
+# copies, and otherwise a lockup flop put in here. Flops without a copy go last, so that the final
+# one drives the scan output straight.
+set half_cycle_domains [expr {[info exists ::env(SCAN_HALF_CYCLE_DOMAINS)] ? $::env(SCAN_HALF_CYCLE_DOMAINS) : ""}]
+set lockup_master [[ord::get_db] findMaster DFFLQNx1_ASAP7_75t_R]
+set lockups 0
+proc half_cycle_order {members copies} {
+  set with {}
+  set without {}
+  foreach inst $members {
+    if {[dict exists $copies [$inst getName]]} {
+      lappend with $inst
+    } else {
+      lappend without $inst
+    }
+  }
+  return [concat $with $without]
+}
+
+# Stitch: SI from the port or the previous hop, the last QN to the port
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "# chain domain length scan_in scan_out"
 foreach chain $chains port $ports {
   lassign $chain middle root members
+  set half_cycle [expr {$root in $half_cycle_domains}]
+  if {$half_cycle} {
+    set members [half_cycle_order $members $falling_copies]
+  }
   set index [lindex $port 0]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
@@ -172,13 +237,28 @@ foreach chain $chains port $ports {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $net
   }
+  set last [lindex $members end]
   foreach inst $members {
     [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      [$inst findITerm QN] connect $net
+    set net [output_net $inst]
+    if {!$half_cycle || $inst eq $last} {
+      continue
     }
+    if {[dict exists $falling_copies [$inst getName]]} {
+      set net [output_net [dict get $falling_copies [$inst getName]]]
+      continue
+    }
+
+    # Put a lockup flop beside the scan flop, on its clock net
+    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
+    lassign [location $inst] x y
+    $lockup setLocation $x $y
+    $lockup setPlacementStatus PLACED
+    [$lockup findITerm CLK] connect [[$inst findITerm CLK] getNet]
+    [$lockup findITerm D] connect $net
+    set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+    [$lockup findITerm QN] connect $net
+    incr lockups
   }
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old [$scan_out getNet]
@@ -202,4 +282,4 @@ dict for {root count} $needed {
   puts $report "# needed $root $count"
 }
 close $report
-puts "Scan: stitched [llength $chains] chains, report in $::env(REPORTS_DIR)/scan_chains.rpt"
+puts "Scan: stitched [llength $chains] chains with $lockups lockup flops, report in $::env(REPORTS_DIR)/scan_chains.rpt"

@@ -260,15 +260,35 @@ def check_chains(placed, faults):
             if component != "PIN" and pin in OUTPUT_PINS:
                 drivers[net] = component
     scan_flops = {name for name, c in placed.components.items() if c["master"].startswith("SDFH")}
+    falling = {name for name, c in placed.components.items() if c["master"].startswith("DFFLQN")}
+
+    def passes(net):
+        """Nets that a falling-edge hop flop fed from this net drives, straight or behind a buffer."""
+        sources = [net] + [pin_net[(c, "Y")] for c, pin in placed.nets[net]
+                           if pin == "A" and (c, "Y") in pin_net
+                           and re.match(r"(INV|BUF)", placed.components[c]["master"])]
+        return [(c, pin_net[(c, "QN")]) for source in sources for c, pin in placed.nets[source]
+                if pin == "D" and c in falling and (c, "QN") in pin_net]
+
     on_chain = set()
     chains = 0
     for port in sorted(p for p in placed.pins if p.startswith("scan_in")):
         net = pin_net.get(("PIN", port))
         members = []
+        hops = []
         while net is not None:
             following = [c for c, pin in placed.nets[net] if pin == "SI" and c in scan_flops and c not in on_chain]
             ends = [pin for c, pin in placed.nets[net] if c == "PIN" and pin.startswith("scan_out")]
-            if ends or not following:
+            if ends:
+                break
+            if not following and members:
+                for hop, hop_net in passes(net):
+                    following = [c for c, pin in placed.nets[hop_net]
+                                 if pin == "SI" and c in scan_flops and c not in on_chain]
+                    if following:
+                        hops.append(hop)
+                        break
+            if not following:
                 break
             members.append(following[0])
             on_chain.add(following[0])
@@ -276,7 +296,9 @@ def check_chains(placed, faults):
         if not members:
             continue
         chains += 1
-        domains = {clock_root(placed, pin_net, drivers, member) for member in members}
+        domains = {clock_root(placed, pin_net, drivers, member) for member in members + hops}
+        if hops:
+            print(f"check_floorplan: chain from {port.replace(chr(92), '')}: {len(hops)} hops through falling-edge flops")
         bare = port.replace("\\", "")
         print(f"check_floorplan: chain from {bare}: {len(members)} flops, clock {', '.join(sorted(map(str, domains)))}")
         if not ends:

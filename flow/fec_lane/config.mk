@@ -71,3 +71,5 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Scan ports by clock domain, as the shift-mode constraints time them
 export SCAN_PORT_DOMAINS = 0 clk_rx 1 clk_rx 2 clk_core 3 clk_ring 4 clk_core 5 clk_core 6 clk_core 7 clk_core
+# Shift clk_ring chains through falling-edge flops, since its 300 ps hold uncertainty exceeds a hop
+export SCAN_HALF_CYCLE_DOMAINS = clk_ring

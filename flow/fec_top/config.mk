@@ -80,6 +80,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/post_global_route.tcl
 
 # The top's own scan ports by clock domain, as the shift-mode constraints time them
 export SCAN_PORT_DOMAINS = 32 clk_ring 33 clk_core 34 clk_core
+# Shift clk_ring chains through falling-edge flops, since its 300 ps hold uncertainty exceeds a hop
+export SCAN_HALF_CYCLE_DOMAINS = clk_ring
 
 # Final report, by each corner's extraction
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
