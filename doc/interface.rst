@@ -535,7 +535,7 @@ Counters and crossings
 
 A counter is 16 bits wide and wraps. A write of any value clears it. Each
 counter counts events in its source clock and is read through a Gray-coded
-crossing into ``clk_ring``, so a read returns the count as it was 2 to 3
+crossing into ``clk_ring``, so a read returns the count as it was 1 to 2
 ``clk_ring`` cycles earlier. The lane counters count on the lane's
 ``clk_core``. OVERFLOWn counts on the SRAM region clock of lane N's buffer,
 beside the buffer, and only its Gray-coded count runs to the top node. A
@@ -548,7 +548,7 @@ codeword's counts are in by 16 core cycles after ``pattern_last``. DROPPED
 counts one core cycle after the drop.
 
 STATUS fields are sampled through two-flop synchronizers into ``clk_ring`` and
-can lag their source by 2 to 3 ``clk_ring`` cycles. The top's CONTROL bits
+can lag their source by 1 to 2 ``clk_ring`` cycles. The top's CONTROL bits
 reach the ungated ``clk_core`` through two-flop synchronizers and drive the
 trunk control and the ``low_power`` and ``rx_enable`` inputs of all lanes.
 
@@ -562,7 +562,9 @@ held and sent as soon as the acknowledge returns, so the last value written
 always reaches ``clk_rx``. A value written in between can be skipped. The
 lane applies the copy at the next marker it accepts. ``rst_ring_n`` is also
 synchronized into ``clk_rx``, where it returns the copy to its reset value
-together with the ring register.
+together with the ring register. After a ring reset the node offers the reset
+value once more, so the copy ends at the reset value even when a reset
+shorter than half a ``clk_ring`` period reaches ``clk_rx`` before the ring.
 
 
 Resets at the ports
@@ -630,7 +632,7 @@ Requests that meet
        counter's synchronized value changes
      - The clear removes all events that are already synchronized into
        ``clk_ring`` in that cycle. Events still in the crossing, from the last
-       2 to 3 ``clk_ring`` cycles, count after the clear. No event is lost or
+       1 to 2 ``clk_ring`` cycles, count after the clear. No event is lost or
        counted twice.
    * - A read and a write of the same SRAM row in one cycle
      - The read returns the old contents (read before write), and the new

@@ -174,9 +174,22 @@ Unit testbenches
 against an independent GF(2^10) computation or a reference written in the testbench:
 the erasure, solver and errata chain at SOLVER_PE_COUNT 8, 10, 12 and 24, the Chien and
 Forney stage, the syndrome stage, the whole lane, the FIFO under random resets on both
-sides, the top's buffer, trunk, ring node and SRAM model, and the event counter. Each
-was seen to fail on deliberately broken copies of its unit. They are run by hand and not
-in CI.
+sides, the top's buffer, trunk, ring node and SRAM model, and the event counter. Two more run
+each ring node beside its copy from release 1.0, which ``tests/unit/gen_release_nodes.py``
+writes into a build folder from the tag ``v1.0``, together with the file lists that you
+pass to ``tools/simulate.sh``. Both nodes get the same random frames, resets and
+``clk_core`` and ``clk_rx`` traffic, and every ring byte, counter clear and output in the
+other domains must match, except for the two differences given in "Shiprock-FEC
+specification", section "Register ring timing". A counter or STATUS read is therefore
+compared exactly only after its source has been still for four ``clk_ring`` cycles, and a
+ring reset asserted while ``clk_ring`` is low may reach the new node one cycle later. A
+rising-edge register that reads another rising-edge register behaves the same in a
+zero-delay simulation, so these two testbenches cannot find one. The lane's testbench
+found that a ring reset shorter than half a ``clk_ring`` period, ending just before an
+offer of CONTROL, left the ``clk_rx`` copy at the written value (53 of 825 pulses in a
+sweep of its start and width). The node now offers the reset value again after every ring
+reset, and the same sweep and 36 seeds of the testbench pass. Each testbench was seen
+to fail on deliberately broken copies of its unit. They are run by hand and not in CI.
 
 Own checks
 ==========

@@ -183,10 +183,12 @@ module lane_ring_node (
   assign offer_idle = control_request_fall == acknowledge_seen;
 
   // Hold the offered copy until clk_rx acknowledges it, so that a write is not lost while clk_rx is
-  // slow or stopped
+  // slow or stopped.
+  // Offer the reset value again after a ring reset. A reset shorter than half a period can clear
+  // the clk_rx copy before this side sees it, and an offer made in between would stay there.
   always_ff @(posedge clk_ring) begin
     if (!ring_rst_n) begin
-      control_dirty <= 1'b0;
+      control_dirty <= 1'b1;
       control_request <= 1'b0;
       offered_limit <= ERASE_LIMIT_RESET;
       offered_bypass <= 1'b0;
