@@ -430,17 +430,27 @@ power-ratio:
 	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top.toml -j 4 --out $(CHECKS_DIR)/power \
 	  --lane-workload $(SIGNOFF_RUNS)/fec_lane_full --top-workload $(SIGNOFF_RUNS)/fec_top_full
 
-# What the repair and tree steps added to each level, by cause, from the stages' DEFs
+# What the repair and tree steps added to each level, by cause, from the stages' DEFs, then the
+# hold and setup repair cells by the timing paths through them in the routed database
 CELL_LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 CENSUS_DIR := $(CHECKS_DIR)/census
+CENSUS_PATHS := $(PYTHON) scripts/repair_paths.py --tool "$(LAYOUT_TCL)" --platform $(FLOW_HOME)/platforms/asap7 \
+  --vt $(SYNTH_VT) --threads 4 --out $(CENSUS_DIR)
 
 repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(CENSUS_DIR)
 	$(PYTHON) scripts/repair_census.py $(addprefix $(LANE_RESULTS)/,2_floorplan.def 3_3_place_gp.def 4_cts.def \
-	  5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_lane.rst
+	  5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_lane.rst \
+	  --cells $(CENSUS_DIR)/fec_lane_cells.json
 	$(PYTHON) scripts/repair_census.py $(addprefix $(TOP_RESULTS)/,2_floorplan.def 3_3_place_gp.def 3_place.def \
-	  4_cts.def 5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_top.rst
+	  4_cts.def 5_route.def 6_final.def) --lef $(CELL_LEF_FILES) --rst $(CENSUS_DIR)/fec_top.rst \
+	  --cells $(CENSUS_DIR)/fec_top_cells.json
+	$(CENSUS_PATHS) $(CENSUS_DIR)/fec_lane_cells.json --database $(LANE_RESULTS)/6_final.odb \
+	  --sdc $(LANE_RESULTS)/6_final.sdc --rst $(CENSUS_DIR)/fec_lane_paths.rst
+	$(CENSUS_PATHS) $(CENSUS_DIR)/fec_top_cells.json --database $(TOP_RESULTS)/6_final.odb \
+	  --sdc $(TOP_RESULTS)/6_final.sdc --slow-macro-lib $(TOP_LANE_VIEWS)/fec_lane_slow.lib \
+	  --fast-macro-lib $(TOP_LANE_VIEWS)/fec_lane_fast.lib --rst $(CENSUS_DIR)/fec_top_paths.rst
 
 layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
   power-ratio

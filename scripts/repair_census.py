@@ -2,6 +2,7 @@
 """Cells added by the layout's repair and clock tree steps, by cause."""
 
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -30,8 +31,10 @@ NAME_CAUSES = [
     (re.compile(r"^(input|output|port_buffer)\d"), "port buffers"),
     (re.compile(r"^(load_slew|wire|max_cap|max_length|fanout|slew|load|drvr)\d"), "design repair"),
     (re.compile(r"^(rebuffer|remap|clone|gate_clone|split)\d"), "setup repair"),
+    (re.compile(r"^scan_lockup_\d"), "scan lockups"),
 ]
-CAUSE_ORDER = ["hold", "setup repair", "design repair", "port buffers", "clock tree", "tie cells", "other"]
+CAUSE_ORDER = ["hold", "setup repair", "design repair", "port buffers", "clock tree", "scan lockups", "tie cells",
+               "other"]
 
 # Macro data pins by the macro clock pin that times them; scan pins are timed in shift mode
 MACRO_PIN_CLOCKS = [
@@ -483,6 +486,7 @@ def main():
     parser.add_argument("stages", type=pathlib.Path, nargs="+", help="the stage DEFs in flow order")
     parser.add_argument("--lef", type=pathlib.Path, nargs="+", required=True, help="the standard cell LEFs")
     parser.add_argument("--rst", type=pathlib.Path, help="write the tables here as reStructuredText")
+    parser.add_argument("--cells", type=pathlib.Path, help="write every added cell with its cause here as JSON")
     args = parser.parse_args()
     started = time.monotonic()
 
@@ -606,6 +610,12 @@ def main():
         text += rst_table(f"{baseline.design} name prefixes of the added cells", prefix_header, prefix_lines)
         args.rst.write_text("\n".join(text))
         print(f"repair_census: wrote {args.rst}")
+
+    if args.cells:
+        listing = {"design": baseline.design, "stages": [str(path) for path in args.stages],
+                   "cells": [{key: cell[key] for key in ("instance", "cause", "stage")} for cell in cells]}
+        args.cells.write_text(json.dumps(listing, indent=1) + "\n")
+        print(f"repair_census: wrote {len(cells)} cells to {args.cells}")
 
     for fault in faults:
         print(f"repair_census: {fault}")
