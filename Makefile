@@ -128,15 +128,23 @@ final-lane: $(LANE_RESULTS)/6_final.gds
 LANE_VIEWS := $(LANE_DIR)/views
 VIEW_CORNERS := slow typ fast
 
+# The DSP inputs' checks hold only while scan_en is 0, since shift mode reads none of them. The
+# session confirms that, and the generator puts the condition on those checks.
+LANE_FUNCTIONAL_INPUTS := rx_data* rx_rel* rx_mark
+LANE_VIEW_GENERATOR := $(PROJECT_DIR)/scripts/condition_view.py
+
 $(LANE_DIR)/views.stamp: $(LANE_RESULTS)/6_final.gds FORCE
-	@$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(PROJECT_DIR)/flow/views.tcl --text "$(SETTINGS)"
+	@$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(PROJECT_DIR)/flow/views.tcl $(LANE_VIEW_GENERATOR) \
+	  --text "$(SETTINGS) $(LANE_FUNCTIONAL_INPUTS)"
 
 $(LANE_VIEWS)/fec_lane.lef: $(LANE_DIR)/views.stamp
 	mkdir -p $(LANE_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(LANE_VIEWS) VIEWS_SDC=$(LANE_SDC) \
+	    CORNERS=$$corner VIEWS_DIR=$(LANE_VIEWS) VIEWS_SDC=$(LANE_SDC) VIEWS_FUNCTIONAL_INPUTS='$(LANE_FUNCTIONAL_INPUTS)' \
 	    > $(LANE_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LANE_DIR)/views_$$corner.log; exit 1; }; \
+	  $(PYTHON) $(LANE_VIEW_GENERATOR) $(LANE_VIEWS)/model_$$corner.lib --pins $(LANE_VIEWS)/functional_inputs_$$corner.txt \
+	    --when '!scan_en' --out $(LANE_VIEWS)/fec_lane_$$corner.lib || exit 1; \
 	done
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/
 

@@ -423,6 +423,18 @@ constraints without port drivers, because the drivers name the slow library,
 which the other corners lack, and the view would count the clock port's
 driver into every arc.
 
+In the lane's Liberty, every setup and hold check of ``rx_data``, ``rx_rel`` and
+``rx_mark`` carries the condition ``when : "!scan_en"``. The ``shift`` mode reads
+none of these inputs, because each reaches only the D pin of a scan flop or the
+enable of a clock gate, where ``scan_en`` at 1 selects the scan input or opens the
+gate. Each Liberty session confirms this with ``scan_en`` at 1, and
+``scripts/condition_view.py`` then adds the condition. Your timer keeps these
+checks in ``func`` and drops them in ``shift``, where ``scan_en`` is held at 1, so
+the DSP inputs' 0 ps minimum of ``shift`` takes no hold cells in the port strip. A
+timer that ignores the condition times these pins in ``shift`` too, against a
+minimum that the block is not padded for, and reports hold misses on paths that
+carry no data.
+
 The views of both levels take under a minute, and ``make handoff`` after a clean
 ``make -k signoff`` took 39 seconds at commit ``8633804``. A clean build of both levels
 with the whole sign-off took 98 minutes here on an idle machine at ``e425260``, 120 minutes

@@ -31,6 +31,40 @@ set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
 
-write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# Write the model under its own name where a later step conditions its checks on the mode
+set model $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {[info exists ::env(VIEWS_FUNCTIONAL_INPUTS)]} {
+  set model $::env(VIEWS_DIR)/model_$corner.lib
+}
+write_timing_model -scene $corner $model
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+
+# Confirm that shift mode reads none of the functional inputs. With scan_en at 1, each check that
+# such an input reaches must be on a D or enable pin of a scan flop or clock gate whose SE is at 1.
+# The timer still reports these, because the kit's scan flops keep an unconditioned check on D.
+if {[info exists ::env(VIEWS_FUNCTIONAL_INPUTS)]} {
+  set_case_analysis 1 [get_ports scan_en]
+  set inputs {}
+  foreach port [get_ports $::env(VIEWS_FUNCTIONAL_INPUTS)] {
+    set name [get_full_name $port]
+    set paths [find_timing_paths -from $port -path_delay min_max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+      utl::error FLW 191 "$name reaches no check, so no condition can be put on its checks"
+    }
+    foreach path $paths {
+      set endpoint [get_property $path endpoint]
+      set select [get_pins -quiet -of_objects [$endpoint instance] -filter "lib_pin_name == SE"]
+      if {$select eq "" || [sta::pin_sim_logic_value $select] ne "1" \
+          || [get_property $endpoint lib_pin_name] in {SE SI}} {
+        utl::error FLW 192 "$name reaches [get_full_name $endpoint], which scan_en does not deselect"
+      }
+    }
+    lappend inputs $name
+  }
+  set list [open $::env(VIEWS_DIR)/functional_inputs_$corner.txt w]
+  puts $list [join $inputs "\n"]
+  close $list
+  puts "Functional inputs of $corner: [llength $inputs], none read with scan_en at 1"
+}
 puts "Views of $corner written to $::env(VIEWS_DIR)"

@@ -14,9 +14,6 @@ foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
   set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports "scan_out\[$index\]"]
 }
 
-# The DSP inputs' shift minimum of 0 counts from the mean arrival at the lane's clk_rx pin, the
-# register that the lane's timing view shows, so the lane's own clk_rx insertion is padded here, in
-# the port strip.
-for {set lane 0} {$lane < 4} {incr lane} {
-  set_input_delay {*}[at_mean_arrival clk_rx$lane] -min 0 [get_ports [list rx${lane}_data* rx${lane}_rel* rx${lane}_mark]]
-}
+# The DSP inputs keep their functional minimum of 100 ps. Shift mode reads none of them, and the
+# lane's view checks them only while scan_en is 0, so the shift mode's 0 ps would pad the port
+# strip for no path.
