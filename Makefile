@@ -489,17 +489,22 @@ record:
 TOP_VIEWS := $(TOP_DIR)/views
 SRAM_TYP_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
+# The top's DSP inputs take the same condition as the lanes' pins behind them
+TOP_FUNCTIONAL_INPUTS := rx*_data* rx*_rel* rx*_mark
+
 $(TOP_DIR)/views.stamp: $(TOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(PROJECT_DIR)/flow/views.tcl $(TOP_LANE_VIEW_FILES) \
-	  $(LANE_VIEWS)/fec_lane_typ.lib --text "$(TOP_BE_SETTINGS)"
+	  $(LANE_VIEWS)/fec_lane_typ.lib $(LANE_VIEW_GENERATOR) --text "$(TOP_BE_SETTINGS) $(TOP_FUNCTIONAL_INPUTS)"
 
 $(TOP_VIEWS)/fec_top.lef: $(TOP_DIR)/views.stamp
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(TOP_BE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_SDC) \
+	    CORNERS=$$corner VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(TOP_SDC) VIEWS_FUNCTIONAL_INPUTS='$(TOP_FUNCTIONAL_INPUTS)' \
 	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/fec_lane_typ.lib $(SRAM_TYP_LIB)' \
 	    > $(TOP_DIR)/views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/views_$$corner.log; exit 1; }; \
+	  $(PYTHON) $(LANE_VIEW_GENERATOR) $(TOP_VIEWS)/model_$$corner.lib --pins $(TOP_VIEWS)/functional_inputs_$$corner.txt \
+	    --when '!scan_en' --out $(TOP_VIEWS)/fec_top_$$corner.lib || exit 1; \
 	done
 
 views-top: $(TOP_VIEWS)/fec_top.lef

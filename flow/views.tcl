@@ -42,15 +42,17 @@ write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).
 # Confirm that shift mode reads none of the functional inputs. With scan_en at 1, each check that
 # such an input reaches must be on a D or enable pin of a scan flop or clock gate whose SE is at 1.
 # The timer still reports these, because the kit's scan flops keep an unconditioned check on D.
+# At the top, where the lanes' views already hold their checks to scan_en at 0, it reaches none.
 if {[info exists ::env(VIEWS_FUNCTIONAL_INPUTS)]} {
   set_case_analysis 1 [get_ports scan_en]
   set inputs {}
+  set unchecked 0
   foreach port [get_ports $::env(VIEWS_FUNCTIONAL_INPUTS)] {
     set name [get_full_name $port]
     set paths [find_timing_paths -from $port -path_delay min_max -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {[llength $paths] == 0} {
-      utl::error FLW 191 "$name reaches no check, so no condition can be put on its checks"
+      incr unchecked
     }
     foreach path $paths {
       set endpoint [get_property $path endpoint]
@@ -65,6 +67,6 @@ if {[info exists ::env(VIEWS_FUNCTIONAL_INPUTS)]} {
   set list [open $::env(VIEWS_DIR)/functional_inputs_$corner.txt w]
   puts $list [join $inputs "\n"]
   close $list
-  puts "Functional inputs of $corner: [llength $inputs], none read with scan_en at 1"
+  puts "Functional inputs of $corner: [llength $inputs], none read with scan_en at 1, $unchecked reach no check"
 }
 puts "Views of $corner written to $::env(VIEWS_DIR)"
