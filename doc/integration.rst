@@ -17,7 +17,7 @@ Outline and pins
 
 The lanes stand side by side along the south edge, west to east, on a
 4.32 µm port strip. The strip holds the port buffers of the DSP inputs, each
-under its lane pin, and the top's hold cells on those nets. The SRAM pairs and
+under its lane pin. The SRAM pairs and
 the top's logic columns fill the strip along the north edge, one pair above
 each lane. The sizes are derived in the specification (Floorplan).
 
@@ -215,15 +215,14 @@ Port budgets, drivers and loads
 The constraints assume the budgets below. Each budget counts from the mean
 arrival of its clock at the port registers, so the block's insertion does not
 enter it. The ``clk_rxN`` inputs have no register at the top, and their
-budgets count from lane N's ``clk_rx`` pin, the register that the lane's
-timing view shows. The reasons and the lanes' share of each budget are in the
+budgets count from the ``clk_rxN`` edge at the block's pin. The reasons and the lanes' share of each budget are in the
 specification (Port budgets).
 
 =======================================  =============  ==============  ==============  =======================
 Ports                                    Clock          ``func``        ``shift``       Counted from
                                                         max, min        max, min
 =======================================  =============  ==============  ==============  =======================
-``rxN_data``, ``rxN_rel``, ``rxN_mark``  ``clk_rxN``    600 ps, 100 ps  5 ns, 0         Lane N's ``clk_rx`` pin
+``rxN_data``, ``rxN_rel``, ``rxN_mark``  ``clk_rxN``    600 ps, 100 ps  5 ns, 0         The block's pin
 ``macN_*``                               ``clk_core``   400 ps, 0       5 ns, 0         The top's registers
 ``ring_in_*``, ``ring_out_*``            ``clk_ring``   5 ns, 0         5 ns, 0         The top's registers
 ``scan_in``, ``scan_out``                Chain's clock  Not timed       5 ns, 0         As the chain's clock

@@ -607,7 +607,10 @@ synchronizer, and the FIFO can then deliver entries that hold no word.
        until the first codeword after the reset has been decoded.
    * - ``rst_ring_n``
      - The ring passes nothing and ``ring_out_frame`` stays 0. A frame that
-       meets a node in reset is lost. Registers return to their reset values
+       meets a node in reset is lost. A node enters reset at the rising
+       ``clk_ring`` edge after the first falling edge that follows the pin,
+       up to 1.5 periods after it falls, and a byte or write that it takes
+       before then is served. Registers return to their reset values
        and counters read 0. The ``clk_rx`` copy of each lane's CONTROL also
        returns to its reset value. Traffic continues.
      - A frame whose command byte reaches lane 0 in its first cycle out of

@@ -967,10 +967,9 @@ extracted figures after the first top placement.
      - Lane budget
    * - ``rx_data``, ``rx_rel``, ``rx_mark``
      - Input 600 ps max, 100 ps min
-     - Across the port strip: the port buffer, the top's hold cells and
-       about 5 µm of wire. Up to 50 ps plus the lane's ``clk_rx``
-       insertion, because the two budgets count from different registers
-       (below)
+     - Across the port strip: the port buffer and about 5 µm of wire. Up
+       to 50 ps plus the lane's ``clk_rx`` insertion, because the two
+       budgets count from different points (below)
      - Input 650 ps max, 100 ps min
    * - ``ring_in_*``
      - Input 5 ns max, 0 min
@@ -1032,22 +1031,35 @@ way and the top's wire to a lane's scan pins, up to 0.5 ns, comes out of the
 slack that the other side leaves. The top's timing must therefore cover
 these paths whole, from flop to flop across both levels.
 
-The DSP inputs are the exception at the other end. The top has no register
-of ``clk_rxN``, so its budgets for ``rxN`` count from the lane's ``clk_rx``
-pin, the register that the lane's timing view shows. The lane's count from
-the mean arrival at its rx flops, about 120 ps later at SS. The top's path to
-the lane pin may therefore take 50 ps plus that insertion before the lane's
-650 ps maximum is reached. At the minimum, the 100 ps of ``func`` covers most
-of the gap and the 0 ps of ``shift`` covers none of it.
+The hop from lane 3 to the top node has half a period instead, because the
+top node takes lane 3's byte on the falling edge (see `Register ring
+timing`_). A lane that used its whole 5 ns would miss it by the 300 ps of
+uncertainty and the lane's own insertion. The top times the hop against the
+lane's view, in which ``ring_out_*`` leaves a flop through its hold buffers
+in about 1.1 ns at SS, so more than 3.5 ns remain. A lane whose
+``ring_out_*`` path grew past about 4.6 ns would need the top node to take
+the byte on the rising edge again.
 
-That hold delay is added at the top, by its hold repair on the net between
-each port buffer and its lane pin, in the port strip (see `Floorplan`_). The
-gap comes from the top's budget, which the lane's own sign-off does not see,
-and the strip's rows put cells of the top's own on these nets, beside the
-ports. The lane pads its DSP inputs only to its own budgets, 0 ps in
-``shift`` from the mean arrival at its rx flops, so its timing view states
-the lane's own needs. Before the strip, these nets joined the lane pins by
-abutment, and the lane carried the padding counted from its pin.
+The DSP inputs are the exception at the other end. The top has no register
+of ``clk_rxN``, so its budgets for ``rxN`` count from the ``clk_rxN`` edge at
+the block's pin. The lane's count from the mean arrival at its rx flops,
+about 150 ps later at SS, of which the top's clock buffer in the strip takes
+about 20 ps. The top's path to the lane pin may therefore take 50 ps plus
+that insertion before the lane's 650 ps maximum is reached, and the 100 ps
+minimum of ``func`` leaves the top's path nothing to pad.
+
+The ``shift`` mode reads none of the DSP inputs, because scan_en at 1
+deselects every register that they reach. The lane's timing view therefore
+carries their setup and hold checks under the condition ``!scan_en``, so the
+top's ``shift`` mode, which holds scan_en at 1, has no check at the lane's rx
+pins and its 0 ps minimum pads nothing. Each view session confirms with
+scan_en at 1 that every check these inputs reach is on a scan flop's D or a
+clock gate's enable. The lane's own sign-off times it flat, where the kit's
+scan flops keep an unconditioned hold check on D, so the lane still pads its
+DSP inputs for the 0 ps of ``shift`` behind its pins. Before the condition,
+the top padded each strip net for that minimum against the lane's
+functional checks, 242 cells a lane, and the strip path took up to 221 ps at
+SS, past the 50 ps plus insertion that the lane's maximum leaves.
 
 Register ring timing
 ====================
@@ -1105,9 +1117,12 @@ enabled register.
 The second stage of a ``clk_ring`` synchronizer resolves for half a period,
 about 4.9 ns at 100 MHz, which is still far beyond the flop's resolution
 time. A value that crosses into ``clk_ring`` is seen one ``clk_ring`` cycle
-earlier than through two rising-edge stages. A reset that is asserted
-reaches the ring's registers through the falling-edge stage, at most one
-cycle later than before, and its release is seen on the same cycle.
+earlier than through two rising-edge stages. An asserted reset reaches the
+ring's registers through the falling-edge stage, so they enter reset at the
+rising edge after the next falling edge, up to 1.5 periods after the pin
+falls (through two rising-edge stages, at the next rising edge). A byte that
+a node takes before then is still passed on, and a write that it completes
+still takes effect. The release is seen on the same cycle as before.
 
 The ports keep their hold buffers, and the budgets are their cause. An input
 may change at 0 ps and must be taken by 5 ns, and an output must not change
@@ -1164,9 +1179,10 @@ the function.
    * - Port strip
      - Under each lane, one row holds the 122 port buffers of its DSP inputs
        and reset in the lane's pin order, each under its lane pin, and the
-       next the ``clk_rxN`` buffer. The other rows take the top's hold cells
-       on these nets. The tap step keeps rows 2.16 µm clear of every macro,
-       and the lanes' side pins stay on the M4 tracks and the rows on row
+       next the ``clk_rxN`` buffer. The other rows are free for any hold
+       cell that the functional minimum might need on these nets, which the
+       lane's mode-aware view leaves at none. The tap step keeps rows
+       2.16 µm clear of every macro, and the lanes' side pins stay on the M4 tracks and the rows on row
        pairs only at multiples of 2.16 µm, so the strip is 4.32 µm, with
        eight 0.27 µm rows under the clear band. Its height comes out of the
        north strip.
@@ -1252,7 +1268,8 @@ strap, against the top's 2%.
 Scan
 ====
 
-Scan flops replace all functional flops outside the synchronizers. A chain
+Scan flops replace all functional flops outside the synchronizers, except
+the ring's falling-edge copies and the top node's byte stage (below). A chain
 holds at most 1,000 flops, never mixes clock domains, and never includes a
 synchronizer or reset-synchronizer flop. Chains are stitched by location
 after the first global placement. ``scan_en`` is the test enable of all clock
@@ -1266,7 +1283,10 @@ copies its scan flop in shift as in function, so the chain still moves one
 scan flop a cycle and every scan flop keeps its own value. The flops
 without a copy (``ring_out_*``) go last in the chain, each followed by a
 lockup flop (``scan_lockup_*``, ``DFFLQNx1``) but the final one, which drives
-the scan output.
+the scan output. The top node's byte stage (``byte_data``, ``byte_frame``)
+is not scanned either. It copies lane 3's ``ring_out_*`` scan flops at
+every falling edge, so a test controls it through them and observes it
+through the top node's registers.
 
 Each lane has 8 scan ports (``scan_in`` and ``scan_out``, 8 bits each). With
 at most 1,000 flops a chain, the lane's flops need 6 chains: 4 on
