@@ -1164,7 +1164,11 @@ the function.
        3:1, and the narrowest width with enough core area is taken. Snapped
        to the 0.432 µm site and M5 pitch across and to row pairs up, the
        outline is 108.864 × 106.920 µm, at 54.0% utilization at the
-       floorplan.
+       floorplan. The die outline has been frozen since RTL freeze, so the
+       flow now takes the lane's width from the frozen die width and checks
+       that the netlist fills the core to 54% within one point. With the
+       two-phase ring (release 1.1) the synthesized area is 6,087 µm², 54.5%
+       of the core, and the routed cell area fell by 2.5%.
    * - Die width
      - 4 outlines, 3 channels and a margin at each side:
        4 × 108.864 + 3 × 11.664 + 2 × 6.048 = 482.544 µm. A channel is

@@ -4,6 +4,10 @@
 set ::lane_utilization 0.54
 set ::lane_core_margin 1.08
 
+# Die width since RTL freeze, when the outline joined the locked limits as the top's goal
+# (482.544 x 160.920 um, 77,651 um2). The lanes take their width from it.
+set ::frozen_die_width 482.544
+
 # Top level, in microns
 set ::lane_count 4
 set ::channel_width 12.0

@@ -281,5 +281,10 @@ foreach chain $chains port $ports {
 dict for {root count} $needed {
   puts $report "# needed $root $count"
 }
+
+# Join the lockup flops to the supplies by the grid's connection rules
+if {$lockups > 0} {
+  global_connect
+}
 close $report
 puts "Scan: stitched [llength $chains] chains with $lockups lockup flops, report in $::env(REPORTS_DIR)/scan_chains.rpt"
