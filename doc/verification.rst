@@ -88,13 +88,13 @@ SOLVER_PE_COUNT = 8:
    * - Branch coverage
      - 97.9% (321 of 328)
    * - Top's mutants over all modules
-     - 30 of 30 caught (at least 85%)
+     - 29 of 30 caught, 96.7% (at least 85%); release 1.0's draw 30 of 30
    * - Top's mutants in control logic
-     - 16 of 20 caught (at least 70%)
+     - 16 of 20 caught, 80% (at least 70%); release 1.0's draw 16 of 20
    * - Lane's mutants over all modules
-     - 28 of 30 caught, 93.3% (at least 85%)
+     - 26 of 30 caught, 86.7% (at least 85%); release 1.0's draw 28 of 30
    * - Lane's mutants in control logic
-     - 18 of 20 caught, 90% (at least 70%)
+     - 18 of 20 caught, 90% (at least 70%); release 1.0's draw 18 of 20
 
 The workload and handoff runs were also run at SOLVER_PE_COUNT = 12 (latency 60 cycles)
 and 24 (46 cycles), before the workload run gained the checks after its measured window.
@@ -116,9 +116,27 @@ out).
 Surviving mutants
 -----------------
 
-No survivor of either draw changes an output at ``fec_top``'s ports. Each lane survivor
-below was planted by hand in a copy of the RTL, and a digest of every ``fec_top`` output,
-taken at every clock edge, matched the unchanged design's in all 12 runs.
+The mutant figures above are from the draws of release 1.1's RTL: the top's in CI at commit
+``5406314`` and the lane's in the lane's record run of the same RTL. The sign-off command
+draws again when the design changes, so release 1.1's draws hold three survivors that
+release 1.0's did not:
+
+- ``reset_sync_fall`` in the lane's ``u_reset_core_ring``, the first stage without its
+  asynchronous reset (lane's draw, over all modules), and the second rising stage without
+  it in ``u_lane1`` (top's draw, over all modules). Both change only the cycle on which the
+  ring's counters see a core reset begin or end, which the locked testbench does not time.
+  Both differential ring node testbenches fail on each, planted by hand in a copy of the
+  RTL (279 to 14,224 mismatches a seed).
+- ``reset_sync`` in the lane's ``u_reset_core``, the second stage without its asynchronous
+  reset (lane's draw, over all modules). The lane's ``clk_core`` logic then enters reset one
+  core cycle after the pin falls instead of at once, and leaves it on the same cycle. This
+  survivor was not planted by hand or traced further; no testbench in the project times a
+  reset's assertion to the cycle.
+
+For release 1.0's draws, no survivor changes an output at ``fec_top``'s ports. Each lane
+survivor below was planted by hand in a copy of the RTL, and a digest of every ``fec_top``
+output, taken at every clock edge, matched the unchanged design's in all 12 runs. The same
+survivors are in release 1.1's draws where the draw took them again.
 
 In the lane's draw, over all modules:
 
