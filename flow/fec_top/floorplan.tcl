@@ -84,6 +84,25 @@ dict for {index pair} $srams {
   }
 }
 
+# Keep each buffer's overflow counter in its buffer column. Its count is read by the ring node at
+# the east end of the north strip, and without a region the placer drew the counter's clk_core side
+# there too, up to 300 um from the event that it counts, which took about 330 repair cells.
+dict for {index x} $lane_x {
+  set centre [expr {$x + $lane_width / 2}]
+  set left [expr {round(($centre - $::buffer_column_width / 2) * $dbu)}]
+  set right [expr {round(($centre + $::buffer_column_width / 2) * $dbu)}]
+  set region [odb::dbRegion_create $block "overflow_counter$index"]
+  odb::dbBox_create $region $left [expr {round($strip_bottom * $dbu)}] $right [[$block getCoreArea] yMax]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_buffer${index}/u_overflow_counter.*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "Floorplan: overflow counter $index, $members flops kept in its buffer column"
+}
+
 # Reserve a tap site for two clock gates above each lane's north-edge centre, where its clk_core pin is
 set tap_bottom [expr {$lane_top + $::macro_halo}]
 dict for {index x} $lane_x {
