@@ -4,8 +4,10 @@ Shiprock-FEC design review
 
 The plan was reviewed twice against the requirements. Each finding below was
 shown with a failing case, and "Shiprock-FEC specification" carries the fix.
-R1 to R10 come from the first review, R11 to R14 from the second, and R15 to R18 from a
-review of the port strip under the lanes.
+R1 to R10 come from the first review, R11 to R14 from the second, R15 to R18 from a
+review of the port strip under the lanes, and R19 to R22 from a review of the two-phase
+register ring and the mode-aware timing views (see "Shiprock-FEC specification", sections
+"Register ring timing" and "Port budgets").
 
 The last column names what covers each case. Bench runs are the runs of the
 top-level testbench, selected by name: ``workload``, ``idle``,
@@ -187,27 +189,28 @@ for insertion, skew and power, which are not written yet.
        insertion for the shift mode's 0 ps minimum, and stay within 50 ps plus that
        insertion for the lane's 650 ps maximum in ``func``. At SS with 5% OCV and 120 ps
        of insertion that leaves about 30 ps between the two, and about 12 ps at the
-       plan's 300 ps cap.
+       plan's 300 ps cap. With the hold cells of the 0.544 µm grid's layout the path
+       measured 115.5 to 221.4 ps at SS, up to about 35 ps past the limit.
      - high
-     - None to the design. The top's sign-off times these paths against the lane's
-       timing view, not against the split of the budget, and measures +519.6 ps of setup
-       (func, SS) and +19.3 ps of hold (shift, FF) at the lane pins, with clk_rx
-       insertion at 130.6 to 137.0 ps, far under the cap. Open: the top's path, with its
-       hold cells, measures 115.5 to 221.4 ps at SS and 56.6 to 99.2 ps at FF without
-       derate (the top's layout with the 0.544 µm grid), so at SS it runs up to about 35
-       ps past the 50 ps plus insertion that the lane's 650 ps maximum allows. Restating
-       that maximum (about 720 ps) changes the lane's constraints and needs a new lane
-       sign-off. The timed paths keep over 500 ps of setup at the lane pins.
-     - Top sign-off (timing at the lane pins), flat timing. Port strip record.
+     - Closed. The ``shift`` mode reads none of the DSP inputs, so the lane's view
+       holds their checks to ``!scan_en`` and the top no longer pads the strip for the
+       0 ps minimum. The strip path is the port buffer and its wire, 26.2 to 30.4 ps at SS
+       with derate (13.0 to 14.0 ps at FF), inside the 50 ps alone, with +85.7 ps of hold
+       (SS) and +672.4 ps of setup at the lane pins in ``func``. The functional 100 ps
+       minimum needs no cell. Measured on release 1.1's top with the parasitics of its
+       record run.
+     - Top sign-off (timing at the lane pins, both modes), flat timing, the views'
+       confirmation with scan_en at 1. Ring and views record.
    * - R16
      - The DSP budgets count from the lane's clk_rx pin, which the strip's clock buffer
        delays by 15 ps at FF from the die's pin. A DSP that launches against the die's
        pin sees its hold margin at the lane pins 15 ps smaller.
      - medium
-     - None. The budgets count from the clock's mean arrival at the registers, as the
-       specification (Port budgets) states, and the measured hold margin at the lane pins
-       in ``shift`` at FF, +19.3 ps, covers the buffer.
-     - Top sign-off. Port strip record.
+     - Not a fault as built. The top has no clk_rxN register, so the constraints give
+       the DSP budgets no reference pin and they count from the clock edge at the
+       block's pin (the sign-off's effective constraints show none), which is where the
+       DSP launches. The integration notes and the specification say so now.
+     - Top sign-off (effective constraints).
    * - R17
      - The strip's M5 straps stop at the clear band under the lanes, so if no M6 strap
        crosses the strip they feed nothing, and the rails' 1.93% returns.
@@ -224,4 +227,41 @@ for insertion, skew and power, which are not written yet.
      - The rows now give the channel and strip as placed, with the SRAMs snapped down to
        the 0.048 µm grid; the floorplan script snaps them so.
      - Floorplan check (channels 11.976 µm).
-
+   * - R19
+     - The top's hand-off Liberty still carried unconditioned checks at its 484 DSP
+       inputs. With the strip no longer padded for ``shift``, a chip team timing that
+       view in ``shift`` against the 0 ps minimum would see hold misses of 17 to 35 ps
+       at FF on paths that carry no data.
+     - medium
+     - ``make views-top`` runs the same confirmation and generator as the lane's views,
+       so all 968 checks of each corner's top view carry ``!scan_en``.
+     - The views' confirmation and generator, which fail on an unconditioned or unknown
+       pin. Ring and views record.
+   * - R20
+     - The top node takes lane 3's byte on the falling edge, so that hop has 5 ns in
+       all, while the lane's ``ring_out_*`` budget allows 5 ns on its side. A lane that
+       used its budget would fail the top by about 190 ps.
+     - low
+     - None to the design. The top times the hop against the lane's view, with more
+       than 3.5 ns of slack at SS. The specification (Port budgets) states the limit of
+       about 4.6 ns for a rebuilt lane.
+     - Top sign-off (setup into ``u_ring/byte_*``).
+   * - R21
+     - A ring reset that falls within the low half of ``clk_ring`` reaches the ring's
+       registers only after the next falling edge, so a write completed at the rising
+       edge in between still takes effect (a top CONTROL write set ``low_power`` for 11
+       core cycles in a simulation).
+     - low
+     - The specification and the interface state that a node enters reset up to 1.5
+       periods after the pin falls, and that what it takes before then is served. The
+       library has no falling-edge flop with an asynchronous reset.
+     - The review's own simulation. The differential ring node testbenches drive resets
+       at every phase and allow exactly this edge, but do not check the restated text.
+   * - R22
+     - The top node's byte stage is neither scanned nor a synchronizer, against the rule
+       that scan flops replace every functional flop outside the synchronizers.
+     - low
+     - The specification (Scan) names the ring's falling-edge copies and the byte stage
+       as unscanned flops: each copies a scan flop at every falling edge, so a test
+       controls it through that flop.
+     - Floorplan and scan check, scan flush of every chain.

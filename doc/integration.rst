@@ -346,6 +346,14 @@ Hop     Node    Registers
 The bit fields, reset values and counter behaviour are in the interface
 (Register ring).
 
+The ring's logic uses both edges of ``clk_ring``: each register-to-register path runs
+from one edge to the other, so that the 300 ps of hold uncertainty needs no hold cells
+(specification, Register ring timing). Drive ``clk_ring`` with each phase at least
+2.5 ns long. In the first layout of release 1.1 the tightest half-period path, into the
+top node's read value, needed about 1.8 ns at SS with the uncertainty. Only the ring's ports and the ring chains' scan ports keep hold cells, about
+300 ps behind each input and ahead of each output, since their budgets leave no edge to
+take or launch them on.
+
 
 Scan
 ====

@@ -1168,7 +1168,7 @@ the function.
        flow now takes the lane's width from the frozen die width and checks
        that the netlist fills the core to 54% within one point. With the
        two-phase ring (release 1.1) the synthesized area is 6,087 µm², 54.5%
-       of the core, and the routed cell area fell by 2.5%.
+       of the core, and the routed cell area fell by 1.9%.
    * - Die width
      - 4 outlines, 3 channels and a margin at each side:
        4 × 108.864 + 3 × 11.664 + 2 × 6.048 = 482.544 µm. A channel is

@@ -1,0 +1,234 @@
+Two-phase register ring, mode-aware views and release 1.1
+=========================================================
+
+Release 1.0 met every target, but its repair census showed where the block paid for its own
+design choices. The layout flow added 7,153 cells to each lane and 5,942 to the top, and the
+ring's hold buffers and the port strip's padding, 2,742 a lane and 3,471 at the top, held paths
+that the design, not the specification, made short. This record gives the
+census by path class, the two changes that took those cells out, what two new tests and a review
+found in them, and the figures of both releases side by side.
+
+Census by path class
+--------------------
+
+``make repair-census`` now traces the timing paths through every hold and setup repair cell of
+each routed level (``scripts/repair_paths.py``, estimated parasitics) and counts each cell once,
+under the class of the paths that need it. On release 1.0's layouts, rebuilt from a clean clone
+of ``4cdbb5c`` (the build inputs of release 1.0), the census equals the clean run's to the cell:
+
+* ``clk_ring``, 2,742 cells a lane and 2,503 at the top, for 294 and 246 ring flops. Every
+  path on the ring launched and captured on the same rising edge against the specification's
+  300 ps of hold uncertainty, about nine buffers a flop: the synchronizers' second stages (723
+  in the lane), the counters' base registers with their hold loops (223, and 410 shared with
+  the loops), scan hops (633), register reads (115), the ring ports (76) and the rest.
+* The port strip, 242 cells a lane at the top. They padded the DSP inputs for the ``shift``
+  mode's 0 ps minimum against checks that the lane's view carried from ``func``, although
+  scan_en at 1 deselects every register that these inputs reach. The same cells made design
+  review R15.
+* ``clk_rx`` in the lane, 1,344 cells: 805 on the FIFO entries, each serving both the entry's
+  hold loop and the next flop's scan input against 45 ps of uncertainty, 245 further scan hops,
+  244 on the DSP inputs in ``shift`` (the kit's scan flops keep an unconditioned hold check on
+  D) and 48 on the front end.
+* ``clk_core``: 473 cells on the lane's scan hops, 471 of which only the flow's 20 ps hold
+  margin keeps, and at the top 412 on the SRAM inputs (the kit's model needs 50 ps of hold at
+  every corner) and 132 on scan hops.
+
+Two-phase ring
+--------------
+
+Every rising-edge register of ``clk_ring`` now reads only ports and falling-edge registers, so
+each register-to-register path on the ring has half a period, and its hold check is met by
+construction ("Shiprock-FEC specification", section "Register ring timing"). A register that
+rising-edge logic reads has a falling-edge copy, which holds at the next rising edge the value
+that the register held, so each node behaves cycle for cycle as before. The synchronizers into
+``clk_ring`` take their second stage on the falling edge, the ring's reset synchronizers add a
+falling-edge stage, the event counters' base registers read their own copies, and the top node
+takes lane 3's byte on the falling edge. The stitcher runs each shift hop of the ``clk_ring``
+chains through the scan flop's copy, or through a lockup flop where it has none (8 in a lane).
+Synthesis was allowed the falling-edge flops ``DFFLQNx1`` to ``x3``.
+
+A differential testbench of each node, beside release 1.0's node, found that a ring reset
+shorter than half a period, ending just before the lane offered CONTROL to ``clk_rx``, left the
+``clk_rx`` copy at the written value (53 of 825 pulses in a sweep). The node now offers the reset
+value again after every ring reset, and the sweep and 36 seeds pass. The locked top-level
+testbench passes unchanged.
+
+Mode-aware views
+----------------
+
+Each corner's view session of the lane confirms, with scan_en at 1, that every check that the
+DSP inputs reach is on a scan flop's D or a clock gate's enable, and
+``scripts/condition_view.py`` then puts ``when : "!scan_en"`` on those pins' setup and hold
+checks. The sign-off's timer and the router honour the condition: on a rebuilt top the sign-off's
+timing passed in both modes with 484 checks at the lanes' rx pins in ``func`` and none in
+``shift``, while the old view on the same layout failed ``shift`` hold at FF by 43.8 ps. The top
+no longer pads the strip for the ``shift`` minimum, and the top's own view carries the same
+condition on its 484 DSP inputs.
+
+Review
+------
+
+A review of both changes (design review R19 to R22) found that the top's own hand-off view was
+still unconditioned (fixed), that the hop from lane 3 to the top node has half a period and
+holds by the lane's view rather than its budget, that a ring node enters reset up to 1.5 periods
+after the pin falls, and that the copies and the top node's byte stage are unscanned flops. The
+last three are stated in the specification.
+
+Census before and after
+-----------------------
+
+Hold cells by path class, from ``make repair-census`` on release 1.0's layouts (rebuilt from a
+clean clone of ``4cdbb5c``) and on release 1.1's (commit ``5406314``). A cell that paths of
+several classes need is counted under the first of them here; the generated tables in the
+census folder give every shared row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 10 10
+
+   * - Level
+     - Clock
+     - Path class
+     - 1.0
+     - 1.1
+   * - Lane
+     - ``clk_ring``
+     - Ring registers: hold and count loops, base registers, register reads and writes,
+       byte path, synchronous reset, with the scan hops that share their cells
+     - 1,251
+     - 1
+   * - Lane
+     - ``clk_ring``
+     - Synchronizer second stages
+     - 723
+     - 0
+   * - Lane
+     - ``clk_ring``
+     - Scan hops (1.1: the chain's scan ports)
+     - 633
+     - 13
+   * - Lane
+     - ``clk_ring``
+     - Ring ports, ``ring_in_*`` and ``ring_out_*``
+     - 135
+     - 210
+   * - Lane
+     - ``clk_ring``
+     - Reset synchronizers, second rising stage
+     - 0
+     - 18
+   * - Lane
+     - ``clk_rx``
+     - FIFO entries, with the scan hops that share their cells
+     - 805
+     - 813
+   * - Lane
+     - ``clk_rx``
+     - DSP input pins (``shift``)
+     - 244
+     - 267
+   * - Lane
+     - ``clk_rx``
+     - Scan hops, front end, synchronizers, other
+     - 295
+     - 278
+   * - Lane
+     - ``clk_core``
+     - Scan hops (all but a few kept only by the flow's 20 ps margin), synchronizers
+     - 478
+     - 581
+   * - Lane
+     -
+     - **Hold cells**
+     - **4,564**
+     - **2,181**
+   * - Top
+     - ``clk_ring``
+     - Ring registers, as in the lane
+     - 919
+     - 0
+   * - Top
+     - ``clk_ring``
+     - Synchronizer second stages
+     - 735
+     - 0
+   * - Top
+     - ``clk_ring``
+     - Scan hops (1.1: the chain's scan ports)
+     - 768
+     - 16
+   * - Top
+     - ``clk_ring``
+     - ``ring_out_*``, and the reset synchronizers' second rising stage
+     - 81
+     - 90
+   * - Top
+     - ``clk_rxN``
+     - Port strip, DSP inputs
+     - 968
+     - 0
+   * - Top
+     - ``clk_core``
+     - SRAM input pins
+     - 412
+     - 427
+   * - Top
+     - ``clk_core``
+     - Scan hops, synchronizers, MAC outputs and other
+     - 138
+     - 109
+   * - Top
+     -
+     - **Hold cells**
+     - **4,021**
+     - **642**
+
+All cells that the flow added, hold cells included, fell from 7,153 to 4,345 in each lane
+(667.7 to 391.9 µm²) and from 5,942 to 2,412 at the top (536.1 to 220.6 µm²). Setup repair
+took 2,035 and 1,625 cells in a lane, and 820 and 612 at the top, where a placement region now
+keeps each buffer's overflow counter in its buffer column (below).
+
+What stays, and why
+-------------------
+
+* Ring ports. A ring input may change at 0 ps and must be taken by 5 ns, and an output may
+  not change before 0 ps and must be valid by 5 ns, each against 300 ps of uncertainty, so no
+  edge of ``clk_ring`` can take or launch them without about 300 ps of delay: 210 cells in a
+  lane, 70 at the top's ``ring_out_*``, and 29 on the ring chains' scan ports.
+* The reset synchronizers' second rising stage, 18 cells in a lane and 20 at the top. The
+  library has no falling-edge flop with an asynchronous reset, so both asynchronous stages
+  rise, and the hop between them meets the 300 ps.
+* FIFO entries and ``clk_rx`` scan hops, about 1,000 cells a lane. Each cell sits on an entry's
+  output, which feeds both its own hold loop and the next flop's scan input, against the
+  specification's 45 ps of ``clk_rx`` uncertainty. Clock-gating the entries would remove the
+  loop but not the scan hop, which needs the same cell.
+* DSP input pins in the lane, 267 cells. The lane's own sign-off times the lane flat, where
+  the kit's scan flops keep an unconditioned hold check on D, and the ``shift`` mode's 0 ps
+  minimum meets it although scan_en deselects D. The sign-off keeps a clocked port's hold
+  check, so no exception can take it out.
+* The lane's ``clk_core`` scan hops and the top's, 573 and 98 cells, most of them
+  kept only by the flow's 20 ps hold margin (``HOLD_SLACK_MARGIN``), which flat timing needs:
+  the flat hold margin in ``shift`` at FF was 3.4 ps in release 1.0.
+* SRAM input pins, 427 cells at the top. The kit's SRAM model needs 50 ps of hold at every
+  input at every corner, and each SRAM is clocked on its region's tree with the flops that
+  feed it. Clocking the SRAMs earlier would take the time from their read paths and from the
+  level's skew budget; it was not tried.
+* Setup repair, 1,625 cells a lane: the erasure locator's one-cycle loop (340), the Chien and
+  Forney trees at eight symbols a cycle (294), the solver's loop (173), the errata stage's
+  multiply-accumulate from the solver (186) and the synchronous reset's fan-out (126) are
+  the timing of the specified pipeline at 888 ps; another stage in the errata path or the
+  reset would change the block's cycle behaviour at its ports. 226 cells buffer ``scan_en``,
+  a net of about 4,800 loads, on no timed path.
+* Setup repair at the top. Before this release 255 cells lay on paths inside buffers 0 and 1,
+  most into their overflow counters, and 71 more on those counters' ``clk_ring`` side: the
+  placer drew each counter toward the ring node at the east end of the north strip, up to
+  300 µm from the event that it counts. A placement region now keeps each counter's flops in
+  its buffer column, and the ring node reads the count across the strip on ``clk_ring``, which
+  has half a period to spare; setup repair at the top fell from 809 to 612 cells on the
+  layout with the two-phase ring. Of the 612, 296 buffer the scan enable and the scan data
+  across the die on no timed path, and 106 the synchronous resets.
+* The top's ``clk_ring`` insertion. Release 1.0's tree at the top had 41 buffers, with its
+  flops ten buffers deep and the lane pins eight; release 1.1's has 56, nine and seven deep
+  (counted on the routed databases), and its mean insertion at SS is back near the 306 to
+  315 ps of the layouts before the strengthened grid. Both trees are the tree builder's own
+  clustering; why release 1.0's came out a level deeper was not traced further.
