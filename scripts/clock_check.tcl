@@ -33,6 +33,13 @@ foreach pin [all_registers -fall_clock [all_clocks] -clock_pins] {
   dict set falling $pin 1
 }
 
+# Time of a clock's falling edge after its rising edge, at its source. A falling-edge register's
+# arrival less this is its tree's insertion, comparable with the rising-edge registers'.
+proc fall_offset {clock} {
+  set source [lindex [get_property $clock sources] 0]
+  expr {[get_property $source arrival_max_fall] - [get_property $source arrival_max_rise]}
+}
+
 # Report every sink with each clock that reaches it; a sink that no clock reaches is reported too
 dict for {pin kind} $sinks {
   set name [get_full_name $pin]
@@ -43,7 +50,9 @@ dict for {pin kind} $sinks {
     continue
   }
   foreach clock $clocks {
-    puts "FLAT sink [get_full_name $clock] [level_of $name] $kind $edge [arrivals $pin $edge] $name"
+    set offset [expr {$edge eq "fall" ? [fall_offset $clock] : 0.0}]
+    set insertion [lmap arrival [arrivals $pin $edge] { expr {$arrival - $offset} }]
+    puts "FLAT sink [get_full_name $clock] [level_of $name] $kind $edge $insertion $name"
   }
 }
 
