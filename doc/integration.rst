@@ -162,9 +162,10 @@ gives the latency of all nine taps in both modes at SS and FF, the arrival
 at each lane's ``clk_core`` pin, and the insertion and skew beside the
 targets.
 
-The flat clock check of the released layout gives the insertion of each group
+The flat clock check of release 1.1's record runs gives the insertion of each group
 from the clock's pin, as the late arrival of each sink's active edge with the
-derates removed. The ``func`` and ``shift`` modes give the same figures at
+derates removed. A falling-edge register of the ring counts from the falling edge at the
+pin. The ``func`` and ``shift`` modes give the same figures at
 both corners. A lane pin has no timing node in the flat design, so its arrival
 is that of the lane gate that drives it, without the wire into the lane.
 Skew is given in parentheses.
@@ -172,14 +173,14 @@ Skew is given in parentheses.
 =================================================  ======  ============================  ============================  ==================
 Group                                              Sinks   SS (ps)                       FF (ps)                       Limit
 =================================================  ======  ============================  ============================  ==================
-``clk_core`` at the top's flops and SRAM pins      1,938   319.9 to 345.9 (26.0)         185.1 to 204.1 (18.9)         350 ps, skew 80 ps
-``clk_core`` at each lane's flops                  3,726   352.2 to 365.5 (10.8 a lane)  212.5 to 224.0 (9.3 a lane)   590 ps, skew 80 ps
-``clk_core`` at the four lane pins                 4       148.5 to 151.0 (2.5)          91.1 to 93.2 (2.1)            Within 20 ps
-``clk_core`` at both levels                        16,842  319.9 to 365.5 (45.6)         185.1 to 224.0 (38.8)         Skew 100 ps
-``clk_rxN`` at lane N's flops                      990     130.8 to 137.2 (6.3)          76.8 to 83.8 (6.9)            590 ps, skew 80 ps
-``clk_ring`` at the top's flops                    246     399.9 to 414.9 (15.1)         252.2 to 261.6 (9.4)          Skew 80 ps
-``clk_ring`` at each lane's flops                  294     399.7 to 407.2 (3.7 a lane)   251.9 to 257.9 (2.9 a lane)   Skew 80 ps
-``clk_ring`` at both levels                        1,422   399.7 to 414.9 (15.3)         251.9 to 261.6 (9.7)          Skew 100 ps
+``clk_core`` at the top's flops and SRAM pins      1,938   318.4 to 349.1 (30.6)         184.7 to 208.8 (24.1)         350 ps, skew 80 ps
+``clk_core`` at each lane's flops                  3,726   338.4 to 350.3 (11.4 a lane)  202.9 to 213.9 (10.5 a lane)  590 ps, skew 80 ps
+``clk_core`` at the four lane pins                 4       149.5 to 150.0 (0.5)          92.2 to 92.6 (0.5)            Within 20 ps
+``clk_core`` at both levels                        16,842  318.4 to 350.3 (31.8)         184.7 to 213.9 (29.2)         Skew 100 ps
+``clk_rxN`` at lane N's flops                      990     132.9 to 141.9 (9.0)          79.2 to 86.5 (7.3)            590 ps, skew 80 ps
+``clk_ring`` at the top's flops                    354     320.1 to 339.6 (19.5)         200.1 to 211.8 (11.8)         Skew 80 ps
+``clk_ring`` at each lane's flops                  419     321.2 to 343.7 (19.5 a lane)  197.9 to 214.6 (12.8 a lane)  Skew 80 ps
+``clk_ring`` at both levels                        2,030   320.1 to 343.7 (23.6)         197.9 to 214.6 (16.7)         Skew 100 ps
 =================================================  ======  ============================  ============================  ==================
 
 Figures that rest on the SRAM's typical-only view are estimates.
@@ -192,13 +193,13 @@ and their budget of 400 ps maximum and 0 minimum counts from the mean
 ``clk_core`` arrival at the top's own registers. Clock the MAC's capturing
 registers so that ``clk_core`` reaches them at that time, counted from the
 block's ``clk_core`` pin. The top's flops and SRAM clock pins see the clock
-319.9 to 345.9 ps after the pin at SS and 185.1 to 204.1 ps at FF. A MAC
+318.4 to 349.1 ps after the pin at SS and 184.7 to 208.8 ps at FF. A MAC
 clock that arrives later than their mean adds its delay to the hold time that
 the MAC's inputs need, which the 0 ps minimum does not cover. One that
 arrives earlier takes its lead from the 400 ps.
 
 Do not balance the MAC to the lanes' flops or to the mean over both levels.
-The lanes' flops see ``clk_core`` up to 39 ps after the top's at FF. When the
+The lanes' flops see ``clk_core`` up to 29 ps after the top's at FF. When the
 flat check counted the MAC budget from the mean over both levels, ten MAC
 outputs missed hold by up to 1.5 ps at FF (``mac0_erase_count[1]``), as the
 port strip's run record shows.

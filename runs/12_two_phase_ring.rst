@@ -65,6 +65,29 @@ timing passed in both modes with 484 checks at the lanes' rx pins in ``func`` an
 no longer pads the strip for the ``shift`` minimum, and the top's own view carries the same
 condition on its 484 DSP inputs.
 
+Outline
+-------
+
+The lane's outline was derived from the synthesized cell area at 54%. The falling-edge copies
+(117 flops in a lane, about 34 µm²) and synthesis's own variation raised that area from 5,676
+to 5,736 µm², which moved the lane one site step wider and the die to 484.272 × 161.460 µm,
+past the locked outline goal of 77,651 µm². The change does not need a larger lane: routed, the
+lane's cell area falls from 6,619.5 to 6,492.3 µm². The die has been frozen since RTL freeze,
+so the lane now takes its width from the frozen die width, and the floorplan stops if the
+netlist does not fill the core to 54% within one point. It reads 54.6% in the floorplan check
+(54.0% in release 1.0), and 58.1% routed (59.2%).
+
+Own checks
+----------
+
+The clock check read a falling-edge register's arrival of the falling edge, 5 ns after the
+rising edge, and failed every ``clk_ring`` skew limit by about 5 ns on the first run. It now
+counts such a register from the falling edge at the clock's pin. The floorplan check follows
+scan hops through the falling-edge copies and lockup flops, and the scan flush shifts every
+chain, each after exactly its length. The first CI run of the new stitcher failed its flow
+check on the lockup flops' 16 unconnected supply pins, since they were added after the grid's
+connections; the stitcher now connects them.
+
 Review
 ------
 
@@ -232,3 +255,105 @@ What stays, and why
   (counted on the routed databases), and its mean insertion at SS is back near the 306 to
   315 ps of the layouts before the strengthened grid. Both trees are the tree builder's own
   clustering; why release 1.0's came out a level deeper was not traced further.
+
+Figures before and after
+------------------------
+
+Release 1.0's figures come from its clean sign-off runs (``5c8b2c7`` and ``8633804``), its
+census and power from the rebuild of ``4cdbb5c`` named above, whose census equals the clean
+run's. Release 1.1's come from both levels' record runs, which run every sign-off check
+(``fec_lane`` at ``5406314``, ``fec_top`` at ``df89437``, whose lane is the same), and from
+the own checks on those runs. The clean ``make -k signoff`` and the release runs of 1.1 were
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Lane cells, synthesized and routed
+     - 41,948 and 48,447
+     - 42,102 and 46,292
+   * - Top's own cells, synthesized and routed
+     - 7,686 and 14,220
+     - 7,454 and 10,545
+   * - Block cells, routed (four lanes and the top)
+     - 208,008
+     - 195,713
+   * - Cell area, lane and top's own (µm²)
+     - 6,619.5 and 1,791.8
+     - 6,492.3 and 1,505.1
+   * - Lane utilization, floorplan and routed
+     - 54.0% and 59.2%
+     - 54.6% and 58.1%
+   * - Cells added by the flow, lane and top
+     - 7,153 and 5,942
+     - 4,345 and 2,412
+   * - Hold cells, lane and top
+     - 4,564 and 4,021
+     - 2,181 and 642
+   * - Setup repair cells, lane and top
+     - 2,035 and 820
+     - 1,625 and 612
+   * - Cell power of the block, sustained and idle (mW)
+     - 60.717 and 5.066
+     - 60.245 and 5.085
+   * - Idle against sustained
+     - 8.34%
+     - 8.44%
+   * - Leakage at TT, lane and top with its SRAMs, sustained window (mW)
+     - 0.009 and 1.034
+     - 0.009 and 1.033
+   * - Setup and hold, lane sign-off (ps)
+     - +37.0 and +9.0
+     - +37.7 and +10.8
+   * - Setup and hold, top sign-off (ps)
+     - +111.6 and +12.1
+     - +50.0 and +17.4
+   * - Flat setup, worst path
+     - +36.5 ps, func SS, ``u_lane1`` Chien search
+     - +36.8 ps, func SS, ``u_lane1`` erasure queue
+   * - Flat hold, worst path
+     - +3.4 ps, shift FF, ``scan_in[5]`` into ``u_lane0/u_fifo/read_data[33]``
+     - +1.3 ps, shift FF, ``u_ring/ring_out_data[0]`` to ``scan_out[32]``
+   * - clk_core insertion at SS, top flops and SRAM pins
+     - 319.9 to 345.9 ps
+     - 318.4 to 349.1 ps
+   * - clk_core insertion at SS, lane flops
+     - 352.2 to 365.5 ps
+     - 338.4 to 350.3 ps
+   * - clk_core insertion at FF, top and lanes
+     - 185.1 to 224.0 ps
+     - 184.7 to 213.9 ps
+   * - clk_ring insertion at SS, top and lanes
+     - 399.7 to 414.9 ps
+     - 320.1 to 343.7 ps
+   * - clk_ring insertion at FF, top and lanes
+     - 251.9 to 261.6 ps
+     - 197.9 to 214.6 ps
+   * - clk_rx insertion at SS and FF
+     - 130.8 to 137.2 ps, FF not recorded
+     - 132.9 to 141.9 ps and 79.2 to 86.5 ps
+   * - Skew at SS: top clk_core, lane clk_core, top clk_ring
+     - 26.0, 10.8 and 15.1 ps
+     - 30.6, 11.4 and 19.5 ps
+   * - Skew across the hierarchy at SS: clk_core, clk_ring
+     - 45.6 and 15.3 ps
+     - 31.8 and 23.6 ps
+   * - Lane clock pins (taps) matched, SS and FF
+     - 2.5 and 2.1 ps
+     - 0.5 and 0.5 ps
+   * - Gated clk_core flops, block and the lane's stage gates alone
+     - 99.8% and 87.0%
+     - 99.8% and 87.0%
+   * - Port-strip path at SS, with derate
+     - 137.5 to 223.2 ps
+     - 26.2 to 30.4 ps
+   * - CI, clean clone and empty HOME
+     - 16 min 14 s at ``5e52ad5``, idle machine
+     - 17 min 44 s at ``5406314``, beside the lane's record run on 8 cores
+
+The clock insertions and skews are the same in both modes. Release 1.0's strip path is the
+rebuild's, measured with the sign-off command's parasitics of that layout.

@@ -509,6 +509,66 @@ beside this table give the paths, the cause and the fix.
      - 0
      - n/a
      - 11_grid_release
+   * - Release 1.0 rebuilt from a clean clone of 4cdbb5c, census by path class
+     - fec_top
+     - GDS (flow)
+     - +105.3 (flow)
+     - 0.0
+     - +18.1 (flow)
+     - 0
+     - n/a
+     - n/a
+     - 12_two_phase_ring
+   * - Two-phase ring, first layout, commit 4eeb4f5
+     - fec_top
+     - GDS, sign-off timing checks only (PASS)
+     - +75.2
+     - 0.0
+     - +15.1
+     - 0
+     - n/a
+     - n/a
+     - 12_two_phase_ring
+   * - Lane record run, lane one site wider, commits f75097a to c165428
+     - fec_lane
+     - signoff run --record (PASS); die past the locked goal, superseded
+     - +49.1
+     - 0.0
+     - +11.3
+     - 0
+     - 0
+     - 6,451.9
+     - 12_two_phase_ring
+   * - Lane record run, frozen outline, commit 5406314
+     - fec_lane
+     - signoff run --record (PASS)
+     - +37.7
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 6,492.3
+     - 12_two_phase_ring
+   * - Top record run, counters in their columns, commit df89437
+     - fec_top
+     - signoff run --record (PASS)
+     - +50.0
+     - 0.0
+     - +17.4
+     - 0
+     - 0
+     - 1,505.1
+     - 12_two_phase_ring
+   * - Flat timing on both record runs
+     - flat
+     - flat timing (PASS)
+     - +36.8
+     - 0.0
+     - +1.3
+     - n/a
+     - n/a
+     - n/a
+     - 12_two_phase_ring
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's

@@ -20,88 +20,85 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
-Signed off, release 1.0 (see [Release 1.0](#release-10)). One `make -k signoff` from a clean
-clone of commit `5c8b2c7`, with an empty build folder, gave SIGNOFF PASS at `fec_lane`
-(27 checks) and at `fec_top` (30 checks), and every own script passed: the repair census,
-the scan flush of all 35 chains on the routed netlists, the gated share, the Vt mix, flat
-timing in both modes at SS, TT and FF, the clock targets in both modes at SS and FF, the
-idle-power ratio, the reset check and the floorplan and channel check. A second clean run,
-from a clone of commit `8633804` on a replaced machine (the same build inputs), passed the
-same way with every figure equal to the last digit, and `signoff run --release` then passed
-on both levels from its databases. `signoff/pending` holds no row. The figures below come
-from the clean run of `5c8b2c7` and equal those of `8633804` (records in
-[runs/11_grid_release.rst](runs/11_grid_release.rst) and [runs/](runs/runs.rst)) unless the
-last column names another.
+Release 1.0 (commit `3e6c923`, tag `v1.0`) is signed off; see [Release 1.0](#release-10).
+Release 1.1 is in preparation on the same specification, targets and locked limits. It takes
+out the hold repair that the design itself caused: the register ring is built in two phases,
+so that its paths meet `clk_ring`'s 300 ps of hold uncertainty by construction, the timing
+views of both levels hold the DSP inputs' checks to `scan_en` at 0, so that the port strip is
+no longer padded for the scan mode, and each buffer's overflow counter keeps to its buffer
+column ([runs/12_two_phase_ring.rst](runs/12_two_phase_ring.rst)). The design review's R15
+closes with it.
 
-| Target (the specification's) | Limit | Measured | Run |
-|---|---|---|---|
-| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | top sign-off, workload run |
-| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | top sign-off, workload run |
-| Key-equation processing elements | 8 to 24 | 8 | 01_first_synthesis |
-| Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | lane sign-off |
-| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,220 routed (8 SRAMs apart) | top sign-off |
-| Block cells | first estimate about 118,000; corrected plan about 178,000 | 208,008 routed (4 lanes and the top) | Vt mix check, routed netlists |
-| clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | lane sign-off |
-| clk_core setup and hold, top | 0 at sign-off | setup +111.6 ps, hold +12.1 ps, both modes, SS/TT/FF | top sign-off |
-| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +3.4 ps (shift FF), both modes, SS/TT/FF | flat timing |
-| clk_core insertion, top flops and SRAM pins | at most 350 ps | 319.9 to 345.9 ps at SS | clock check |
-| clk_core insertion, lane flops | at most 590 ps | 352.2 to 365.5 ps at SS | clock check |
-| Lane clock pins matched | within 20 ps | 2.5 ps at SS, 2.1 ps at FF | clock check |
-| clk_rx insertion | at most 590 ps | 130.8 to 137.2 ps at SS | clock check |
-| Skew within a level | at most 80 ps | 26.0 ps (top clk_core), 10.8 ps (lane clk_core), 15.1 ps (top clk_ring) at SS | clock check |
-| Skew across the hierarchy | at most 100 ps | 45.6 ps clk_core, 15.3 ps clk_ring at SS | clock check |
-| Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | floorplan check, lane sign-off |
-| Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | floorplan check |
-| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | top sign-off (goals) |
-| Layers | lanes M1 to M5, top to M7 | as set and as routed | sign-off routing check |
-| Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | gating check, routed netlists |
-| SLVT share | at most 25% of cells | 0% | Vt mix check, routed netlists |
-| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 1.85% (VDD) and 1.80% (VSS), fed at the 40 µm points | lane and top sign-off |
-| Idle against full-load cell power | at most 15% | 8.34% (5.066 mW against 60.717 mW) | power ratio |
-| Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | top sign-off |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | lane and top sign-off |
-| Scan flush | every chain, routed netlists | 35 chains of both levels flushed | scan flush, routed netlists |
-| Reset from an unknown state | no unknown control output | passes | reset check, RTL (CI) |
+Both levels' record runs (every sign-off check, with the figures written to
+`runs/signoff.csv`) gave SIGNOFF PASS: `fec_lane` at commit `5406314` with 26 checks, and
+`fec_top` at commit `df89437`, whose lane is the same, with 29. Every own script passed on
+those runs: the repair census, the scan flush of all 35 chains on the routed netlists, the
+gated share, the Vt mix, flat timing in both modes at SS, TT and FF, the clock targets in both
+modes at SS and FF, the idle-power ratio, the reset check and the floorplan and channel check.
+Still to run for release 1.1: one clean `make -k signoff`, `make release` and `make handoff`.
+Every stage repeats exactly at its pinned thread count, so the clean run should give the same
+figures. `signoff/pending` holds no row.
 
-The gated share is judged over the block, where a flop counts as gated when any gate on its
-clock path can stop it, so the lane gate at each tap counts for every flop of its lane. The
-low-power state stops a lane's whole clk_core at that gate, which is what the idle-power limit
-rests on; the stage gates alone, which close between codewords while a lane runs, cover 87.0%
-of a lane's clk_core flops.
+| Target (the specification's) | Limit | Release 1.0 | Release 1.1, record runs | Run |
+|---|---|---|---|---|
+| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | 53.139 Gb/s | top sign-off, workload run |
+| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | 74 cycles | top sign-off, workload run |
+| Key-equation processing elements | 8 to 24 | 8 | 8 | 01_first_synthesis |
+| Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | 42,102 synthesized, 46,292 routed | lane sign-off, Vt mix check |
+| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,220 routed (8 SRAMs apart) | 7,454 synthesized, 10,545 routed | top sign-off, Vt mix check |
+| Block cells | first estimate about 118,000; corrected plan about 178,000 | 208,008 routed (4 lanes and the top) | 195,713 routed | Vt mix check, routed netlists |
+| clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | setup +37.7 ps, hold +10.8 ps | lane sign-off |
+| clk_core setup and hold, top | 0 at sign-off | setup +111.6 ps, hold +12.1 ps, both modes, SS/TT/FF | setup +50.0 ps, hold +17.4 ps | top sign-off |
+| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +3.4 ps (shift FF), both modes, SS/TT/FF | setup +36.8 ps (func SS), hold +1.3 ps (shift FF) | flat timing |
+| clk_core insertion, top flops and SRAM pins | at most 350 ps | 319.9 to 345.9 ps at SS | 318.4 to 349.1 ps at SS | clock check |
+| clk_core insertion, lane flops | at most 590 ps | 352.2 to 365.5 ps at SS | 338.4 to 350.3 ps at SS | clock check |
+| Lane clock pins matched | within 20 ps | 2.5 ps at SS, 2.1 ps at FF | 0.5 ps at SS and FF | clock check |
+| clk_rx insertion | at most 590 ps | 130.8 to 137.2 ps at SS | 132.9 to 141.9 ps at SS | clock check |
+| Skew within a level | at most 80 ps | 26.0 ps (top clk_core), 10.8 ps (lane clk_core), 15.1 ps (top clk_ring) at SS | 30.6 ps, 11.4 ps and 19.5 ps, the same groups, at SS | clock check |
+| Skew across the hierarchy | at most 100 ps | 45.6 ps clk_core, 15.3 ps clk_ring at SS | 31.8 ps clk_core, 23.6 ps clk_ring at SS | clock check |
+| Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | 54.6% at the floorplan, 58.1% routed | floorplan check, lane sign-off |
+| Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | the same | floorplan check |
+| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | the same | top sign-off (goals) |
+| Layers | lanes M1 to M5, top to M7 | as set and as routed | the same | sign-off routing check |
+| Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | the same | gating check, routed netlists |
+| SLVT share | at most 25% of cells | 0% | 0% | Vt mix check, routed netlists |
+| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 1.85% (VDD) and 1.80% (VSS), fed at the 40 µm points | lane 0.19% (VDD) and 0.26% (VSS); top 1.52% (VDD) and 1.54% (VSS) | lane and top sign-off |
+| Idle against full-load cell power | at most 15% | 8.34% (5.066 mW against 60.717 mW) | 8.44% (5.085 mW against 60.245 mW) | power ratio |
+| Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | 99.8% lines (1,060 of 1,062), 97.9% branches (323 of 330) | top sign-off, CI |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | top 29 of 30 and 16 of 20; lane 26 of 30 and 18 of 20 | lane and top sign-off, CI |
+| Scan flush | every chain, routed netlists | 35 chains of both levels flushed | 35 chains flushed | scan flush, routed netlists |
+| Reset from an unknown state | no unknown control output | passes | passes | reset check, RTL (CI) |
 
-Every target above is met in the clean run. What is closed: the reference model, the RTL of
-every unit, the top-level testbench, the constraints of both levels in both modes, both
-levels routed to GDS with the lanes on a port strip where every south port has a top buffer
-and a wire, the top's grid fed at the specification's 40 µm points, the whole sign-off of
-both levels and their release runs, every own check on the routed layouts, and the hand-off
-set (views, pin orders, trunk plan and [integration notes](doc/integration.rst)).
+Release 1.0's figures come from its clean runs of `5c8b2c7` and `8633804` (records in
+[runs/11_grid_release.rst](runs/11_grid_release.rst)). The gated share is judged over the
+block, where a flop counts as gated when any gate on its clock path can stop it, so the lane
+gate at each tap counts for every flop of its lane. The low-power state stops a lane's whole
+clk_core at that gate, which is what the idle-power limit rests on; the stage gates alone,
+which close between codewords while a lane runs, cover 87.0% of a lane's clk_core flops.
 
-Still open, outside the sign-off:
-
-- The design review's R15: the top's port-strip path with its hold cells measures up to
-  221.4 ps at SS, about 35 ps past the 50 ps plus clk_rx insertion that the lane's 650 ps
-  DSP-input maximum allows. The timed paths are met (the top's sign-off times them against
-  the lane's view, with over 500 ps of setup at the lane pins), but restating the lane's
-  maximum changes its constraints and needs a new lane sign-off.
+What is closed: the reference model, the RTL of every unit, the top-level testbench, the
+constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
+strip where every south port has a top buffer and a wire, the top's grid fed at the
+specification's 40 µm points, release 1.0's whole sign-off, release runs and hand-off set,
+and for release 1.1 both levels' record runs and every own check on their layouts.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
-[doc/verification.rst](doc/verification.rst). The top's clk_core insertion at SS is 345.9 ps,
-4.1 ps under its 350 ps cap; it rose by 13 ps with the strengthened grid. The flat hold
-margin in the shift mode at FF is 3.4 ps, from `scan_in[5]` into lane 0's FIFO. The grid's
-via arrays of 32 nm cuts in 0.544 µm straps give about 295,000 markers of `V6.M7.AUX.2` and
-52,000 of `V5.M6.AUX.2` in the windows that the top's DRC samples (12 and 5,300 before);
-these are rule classes that stock blocks also break, which the sign-off does not judge.
-Counted with the fixed 2 mW of each SRAM, which the specification sets for the IR drop and
-which no activity moves, the whole block's idle power would be 17.5% of its sustained power;
-the judged figure is the cells' (8.34%).
+[doc/verification.rst](doc/verification.rst). The flat hold margin is 1.3 ps in the shift mode at FF, from the top node's `ring_out_data[0]` to `scan_out[32]` (3.4 ps in release 1.0). The top's clk_core insertion at SS is 349.1 ps, 0.9 ps under its 350 ps cap, and the top's setup slack fell from +111.6 to +50.0 ps with the counters kept in their columns. The lane's netlist fills the frozen outline to 54.6% at the floorplan, against 54.0% in release 1.0, within the floorplan check's one point: the ring's falling-edge copies add about 34 µm² of flops, although the routed cell area falls. The grid's via arrays of 32 nm cuts in
+0.544 µm straps give markers of `V6.M7.AUX.2` and `V5.M6.AUX.2` in the windows that the top's
+DRC samples; these are rule classes that stock blocks also break, which the sign-off does not
+judge. Counted with the fixed 2 mW of each SRAM, which the specification sets for the IR drop
+and which no activity moves, the whole block's idle power would be 17.6% (17.5% in release 1.0) of its sustained
+power; the judged figure is the cells'.
 
 ## RTL freeze
 
-The RTL is frozen at commit `58286fe`. Nothing under `rtl/` has changed since, and the
-scan insertion, the port strip, the clock trees, routing and sign-off of both levels
-called for no RTL change. The die outline that the lane's 54% utilization and the 3:1 rule
-give is 482.544 × 160.920 µm, 77,651 µm², derived in the specification (Floorplan); the
-top's locked limits hold it as a goal.
+The RTL was frozen at commit `58286fe` for release 1.0. For release 1.1 the freeze was
+lifted only for the register ring, whose hold repair the census showed the design to cause:
+commits `4eeb4f5` and `f75097a` change the ring nodes, the event counter's `clk_ring` side,
+the ring's reset synchronizers and two new wrappers, and each names the census line that it
+answers. The die outline, 482.544 × 160.920 µm, 77,651 µm², derived in the specification
+(Floorplan) and held as a goal by the top's locked limits, stays frozen: the lane now takes
+its width from it, and the lane's netlist fills the core to 54.5% at the floorplan.
 
 ## Building and testing
 
@@ -118,7 +115,8 @@ scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on 
 machine's 15 cores, idle otherwise, it took 16 minutes 14 seconds at commit `5e52ad5`, with
 the testbench and mutant run on 10 cores and coverage on 2 beside the layout's steps (20
 minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
-[runs/10_closure.rst](runs/10_closure.rst)). The mutants are its longest part.
+[runs/10_closure.rst](runs/10_closure.rst)). At `5406314` it took 17 minutes 44 seconds
+beside the lane's record run on 8 cores. The mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
@@ -129,12 +127,14 @@ OPEN or FAIL stops make, hence `-k`. From a clean clone it took 120 minutes at `
 and 113 minutes at `8633804`, each beside other runs (runs/11_grid_release.rst). After it,
 `make release` runs the sign-off command's release bars on both levels side by side
 (`build/signoff/*_release`, 68 minutes at `8633804`), which compare their figures
-with `runs/signoff.csv`; `make record` writes that file again from runs of their own.
+with `runs/signoff.csv`; `make record` writes that file again from runs of their own. The
+sign-off's record check holds a run's main figures within 2% of that file, so a change that
+moves them needs `make record` before a clean run can pass.
 
 Other targets: `make place-lane` and `make place-top` (the top with an abstract of the
 placed lane); the lane's back end, `make cts-lane`, `grt-lane`, `route-lane`,
 `final-lane` (GDS) and `views-lane` (LEF and Liberty at three corners, one session a
-corner); the top's `make trunk-top`, `cts-top`, `grt-top`, `route-top`, `final-top` (GDS
+corner, the DSP inputs' checks held to `scan_en` at 0); the top's `make trunk-top`, `cts-top`, `grt-top`, `route-top`, `final-top` (GDS
 with the lanes merged) and `views-top`, which read the lane's views; `make trunk-plan`
 (runs/trunk_plan.rst, from the flat clock check of both levels' sign-off runs);
 `make pin-order` (the pin tables in `doc/`), `make handoff` (the hand-off set under
@@ -181,8 +181,9 @@ To rebuild it from a clean checkout of the release commit, with the tools in
 
 The views are generated, never committed.
 
-Release 1.0 is commit `3e6c923`, tagged `v1.0`. The commits after it give CI's testbench and
-mutant run more cores and update this README; none changes the design, constraints or flow.
+Release 1.0 is commit `3e6c923`, tagged `v1.0`. The commits after it up to `4cdbb5c` give CI's
+testbench and mutant run more cores and update this README. The later ones carry the work
+toward release 1.1 (see [Status](#status)) and change the design, flow and documents.
 
 ## Tools
 
