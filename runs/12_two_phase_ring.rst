@@ -88,6 +88,10 @@ chain, each after exactly its length. The first CI run of the new stitcher faile
 check on the lockup flops' 16 unconnected supply pins, since they were added after the grid's
 connections; the stitcher now connects them.
 
+The picture ``runs/pictures/fec_top_release_1_1.png`` (``scripts/layout_picture.py`` on the
+top's routed DEF of ``df89437``) shows the lanes on the port strip and each lane buffer's
+logic around its SRAM pair.
+
 Review
 ------
 

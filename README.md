@@ -10,7 +10,7 @@ search with Forney at eight symbols a cycle. The top (`fec_top`) buffers each la
 codewords in two 128x64 register files, applies the corrections and drives four 80-bit
 streams to the MAC, with a regionally gated clock trunk and a register ring.
 
-![fec_top routed: the four lanes on the port strip along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_release.png)
+![fec_top routed, release 1.1 record layout: the four lanes on the port strip along the south edge, SRAM pairs and their logic columns in the north strip](runs/pictures/fec_top_release_1_1.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the verification plan is in
