@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 RELEASE_TAG = "v1.0"
+RELEASE_COMMIT = "3e6c923"
 SUFFIX = "_v10"
 
 # Sources of release 1.0 that the two nodes need, each renamed with the suffix
@@ -37,13 +38,15 @@ BENCHES = {
 
 
 def release_text(repo, name):
-    result = subprocess.run(
-        ["git", "-C", str(repo), "show", f"{RELEASE_TAG}:rtl/{name}.sv"],
-        capture_output=True, text=True, check=False)
-    if result.returncode != 0:
-        sys.exit(f"gen_release_nodes: cannot read rtl/{name}.sv at {RELEASE_TAG}: "
-                 f"{result.stderr.strip()}")
-    return result.stdout
+    # Read the release by its tag, or by its commit in a clone that holds no tags
+    for revision in (RELEASE_TAG, RELEASE_COMMIT):
+        result = subprocess.run(
+            ["git", "-C", str(repo), "show", f"{revision}:rtl/{name}.sv"],
+            capture_output=True, text=True, check=False)
+        if result.returncode == 0:
+            return result.stdout
+    sys.exit(f"gen_release_nodes: cannot read rtl/{name}.sv at {RELEASE_TAG} or {RELEASE_COMMIT}: "
+             f"{result.stderr.strip()}")
 
 
 def rename(text):
