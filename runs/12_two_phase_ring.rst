@@ -357,7 +357,8 @@ not run yet.
      - 26.2 to 30.4 ps
    * - CI, clean clone and empty HOME
      - 16 min 14 s at ``5e52ad5``, idle machine
-     - 17 min 44 s at ``5406314``, beside the lane's record run on 8 cores
+     - 17 min 19 s at ``f7abc27``, idle machine (17 min 44 s at ``5406314`` beside the
+       lane's record run on 8 cores)
 
 The clock insertions and skews are the same in both modes. Release 1.0's strip path is the
 rebuild's, measured with the sign-off command's parasitics of that layout.

@@ -115,8 +115,9 @@ scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on 
 machine's 15 cores, idle otherwise, it took 16 minutes 14 seconds at commit `5e52ad5`, with
 the testbench and mutant run on 10 cores and coverage on 2 beside the layout's steps (20
 minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
-[runs/10_closure.rst](runs/10_closure.rst)). At `5406314` it took 17 minutes 44 seconds
-beside the lane's record run on 8 cores. The mutants are its longest part.
+[runs/10_closure.rst](runs/10_closure.rst)). At `f7abc27`, with the two-phase ring, it took
+17 minutes 19 seconds on the idle machine (17 minutes 44 seconds at `5406314` beside the
+lane's record run on 8 cores). The mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
