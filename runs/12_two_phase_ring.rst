@@ -257,8 +257,19 @@ What stays, and why
 * The top's ``clk_ring`` insertion. Release 1.0's tree at the top had 41 buffers, with its
   flops ten buffers deep and the lane pins eight; release 1.1's has 56, nine and seven deep
   (counted on the routed databases), and its mean insertion at SS is back near the 306 to
-  315 ps of the layouts before the strengthened grid. Both trees are the tree builder's own
-  clustering; why release 1.0's came out a level deeper was not traced further.
+  315 ps of the layouts before the strengthened grid. The tree step's placed databases show
+  why (``scripts/clock_tree_paths.py`` on both releases' ``4_cts.def``, the rebuild of
+  ``4cdbb5c`` and the record run of ``df89437``). In release 1.0, 229 of the top's 250
+  ``clk_ring`` sinks stood within about 50 × 20 µm at x = 360 to 410 µm on the north strip,
+  the ring node's registers with the overflow counters' ring side, which the placer had drawn
+  to it, 440 µm from the port at the west end. The tree builder put them under eight leaf buffers of 24 to 33
+  sinks at depth ten, about 555 µm of tree from the root buffer, and balanced the lane pins to
+  them at depth eight with 516 to 589 µm of tree (mean over all leaves 576 µm). In release 1.1
+  the placement region keeps each counter in its buffer column, so the 358 sinks spread along
+  the strip under 41 leaf buffers of about nine, at depth nine; the lane pins take 335 to
+  398 µm of tree (mean 435 µm), and the insertion is about 80 ps lower. The cause was the
+  counters' placement, which the region removes. Whether the strengthened grid drew the
+  counters east was not checked: the layouts from before it were not kept.
 
 Figures before and after
 ------------------------

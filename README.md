@@ -98,7 +98,7 @@ commits `4eeb4f5` and `f75097a` change the ring nodes, the event counter's `clk_
 the ring's reset synchronizers and two new wrappers, and each names the census line that it
 answers. The die outline, 482.544 × 160.920 µm, 77,651 µm², derived in the specification
 (Floorplan) and held as a goal by the top's locked limits, stays frozen: the lane now takes
-its width from it, and the lane's netlist fills the core to 54.5% at the floorplan.
+its width from it, and the lane's netlist fills the core to 54.6% at the floorplan.
 
 ## Building and testing
 
