@@ -5,7 +5,7 @@ Shiprock-FEC design review
 The plan was reviewed twice against the requirements. Each finding below was
 shown with a failing case, and "Shiprock-FEC specification" carries the fix.
 R1 to R10 come from the first review, R11 to R14 from the second, R15 to R18 from a
-review of the port strip under the lanes, and R19 to R22 from a review of the two-phase
+review of the port strip under the lanes, and R19 to R23 from a review of the two-phase
 register ring and the mode-aware timing views (see "Shiprock-FEC specification", sections
 "Register ring timing" and "Port budgets").
 
@@ -19,10 +19,12 @@ each codeword. The unit testbenches in tests/unit/ are ``lane_solver_tb``
 (the erasure, solver and errata stages as one chain, E = 0 to 15, with the
 E = 13 case of R14), ``lane_chien_forney_tb``, ``lane_syndrome_tb``,
 ``fec_lane_tb``, ``lane_cdc_fifo_tb``, ``top_lane_buffer_tb``,
-``top_clock_trunk_tb``, ``top_ring_node_tb``, ``sram_2clk_128x64_tb`` and
-``gray_event_counter_tb``. The reference model's self-test is
-model/check_model.py. Checks marked planned are the project's own scripts
-for insertion, skew and power, which are not written yet.
+``top_clock_trunk_tb``, ``top_ring_node_tb``, ``sram_2clk_128x64_tb``,
+``gray_event_counter_tb``, and the differential ring node testbenches
+``lane_ring_node_diff_tb`` and ``top_ring_node_diff_tb``, which run each node beside
+release 1.0's. The reference model's self-test is model/check_model.py. The insertion,
+skew, gated-share and power checks named below are the project's own scripts on the
+routed layouts (``make clock-check``, ``gating-final`` and ``power-ratio``).
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +97,9 @@ for insertion, skew and power, which are not written yet.
      - medium
      - The syndrome stage's clock is enabled per word, 34 of every 57.6
        cycles.
-     - ``lane_syndrome_tb`` (results and overruns). Gated-flop share and
-       idle-to-full power checks on the activity of the ``workload`` and
-       ``idle`` runs (planned).
+     - ``lane_syndrome_tb`` (results and overruns). Gated-flop share check on the
+       routed netlists, and the idle-to-full power ratio on the activity of the
+       ``workload`` and ``idle`` runs.
    * - R7
      - ``rst_rxN_n`` ends, or the low-power state ends, and the first word
        carries the marker. P(−1) is 0 or stale, so G(0) is wrong in three
@@ -125,8 +127,8 @@ for insertion, skew and power, which are not written yet.
      - medium
      - The top's ungated flops are balanced to 300 to 350 ps and the lane
        window is 320 to 380 ps.
-     - Insertion and skew checks at each level and across them, in both
-       modes and at both corners (planned).
+     - The clock check: insertion and skew at each level and across them, in both
+       modes at SS and FF.
    * - R10
      - At about 200 cells a general GF(2^10) multiplier and 900 an inverter,
        the lane comes to about 40,000 cells, and the 92 × 78 µm outline would
@@ -265,3 +267,13 @@ for insertion, skew and power, which are not written yet.
        as unscanned flops: each copies a scan flop at every falling edge, so a test
        controls it through that flop.
      - Floorplan and scan check, scan flush of every chain.
+   * - R23
+     - A ring reset shorter than half a ``clk_ring`` period, ending just before the lane
+       offers CONTROL to ``clk_rx``, left the ``clk_rx`` copy of CONTROL at the written
+       value while the ring's CONTROL read the reset value (53 of 825 pulses in a sweep
+       of the reset's start and width, on the first two-phase draw).
+     - medium
+     - The node offers CONTROL to ``clk_rx`` again after every ring reset (commit
+       ``f75097a``).
+     - ``lane_ring_node_diff_tb``, which found it; on the fixed node the same sweep and
+       36 seeds pass. Run by hand, not in CI.

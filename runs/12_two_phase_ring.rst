@@ -99,7 +99,8 @@ A review of both changes (design review R19 to R22) found that the top's own han
 still unconditioned (fixed), that the hop from lane 3 to the top node has half a period and
 holds by the lane's view rather than its budget, that a ring node enters reset up to 1.5 periods
 after the pin falls, and that the copies and the top node's byte stage are unscanned flops. The
-last three are stated in the specification.
+last three are stated in the specification. R23 records the fault that the lane's
+differential testbench found (above).
 
 Census before and after
 -----------------------
