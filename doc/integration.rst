@@ -162,7 +162,8 @@ gives the latency of all nine taps in both modes at SS and FF, the arrival
 at each lane's ``clk_core`` pin, and the insertion and skew beside the
 targets.
 
-The flat clock check of release 1.1's record runs gives the insertion of each group
+The flat clock check of release 1.1's clean sign-off run (commit ``a646830``, equal to its
+record runs) gives the insertion of each group
 from the clock's pin, as the late arrival of each sink's active edge with the
 derates removed. A falling-edge register of the ring counts from the falling edge at the
 pin. The ``func`` and ``shift`` modes give the same figures at
@@ -443,11 +444,12 @@ timer that ignores the condition times these pins in ``shift`` too, against a
 minimum that the block is not padded for, and reports hold misses on paths that
 carry no data.
 
-The views of both levels take under a minute, and ``make handoff`` after a clean
-``make -k signoff`` took 39 seconds at commit ``8633804``. A clean build of both levels
-with the whole sign-off took 98 minutes here on an idle machine at ``e425260``, 120 minutes
+The views of both levels take under a minute. For release 1.1, a clean build of both levels
+with the whole sign-off took 114 minutes at commit ``a646830`` on an otherwise idle machine,
+the release runs of both levels then 54 minutes side by side, and ``make handoff`` 22 seconds.
+For release 1.0 the same build took 98 minutes on an idle machine at ``e425260``, 120 minutes
 beside other runs at ``5c8b2c7``, and 113 minutes at ``8633804`` beside a record run of the
-lane; the release runs of both levels then took 68 minutes. The hand-off
+lane; the release runs then took 68 minutes, and ``make handoff`` 39 seconds. The hand-off
 target copies the trunk plan as committed, so run ``make trunk-plan`` after
 the sign-off runs of a new layout.
 

@@ -117,7 +117,9 @@ Surviving mutants
 -----------------
 
 The mutant figures above are from the draws of release 1.1's RTL: the top's in CI at commit
-``5406314`` and the lane's in the lane's record run of the same RTL. The sign-off command
+``5406314`` and the lane's in the lane's record run of the same RTL. The clean sign-off run of
+release 1.1 (``a646830``) gave the same figures at both levels (lane 26 of 30 and 18 of 20,
+top 29 of 30 and 16 of 20), and names the top's survivor in ``reset_sync_fall`` below. The sign-off command
 draws again when the design changes, so release 1.1's draws hold three survivors that
 release 1.0's did not:
 

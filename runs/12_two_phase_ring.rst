@@ -277,10 +277,8 @@ Figures before and after
 
 Release 1.0's figures come from its clean sign-off runs (``5c8b2c7`` and ``8633804``), its
 census and power from the rebuild of ``4cdbb5c`` named above, whose census equals the clean
-run's. Release 1.1's come from both levels' record runs, which run every sign-off check
-(``fec_lane`` at ``5406314``, ``fec_top`` at ``df89437``, whose lane is the same), and from
-the own checks on those runs. The clean ``make -k signoff`` and the release runs of 1.1 were
-not run yet.
+run's. Release 1.1's come from its clean ``make -k signoff`` of ``a646830`` (below), whose
+figures equal both levels' record runs to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +348,7 @@ not run yet.
      - 251.9 to 261.6 ps
      - 197.9 to 214.6 ps
    * - clk_rx insertion at SS and FF
-     - 130.8 to 137.2 ps, FF not recorded
+     - 130.8 to 137.2 ps and 76.8 to 83.8 ps
      - 132.9 to 141.9 ps and 79.2 to 86.5 ps
    * - Skew at SS: top clk_core, lane clk_core, top clk_ring
      - 26.0, 10.8 and 15.1 ps
@@ -358,6 +356,12 @@ not run yet.
    * - Skew across the hierarchy at SS: clk_core, clk_ring
      - 45.6 and 15.3 ps
      - 31.8 and 23.6 ps
+   * - Skew at FF: top clk_core, lane clk_core, top clk_ring
+     - 18.9, 9.3 and 9.4 ps
+     - 24.1, 10.5 and 11.8 ps
+   * - Skew across the hierarchy at FF: clk_core, clk_ring
+     - 38.8 and 9.7 ps
+     - 29.2 and 16.7 ps
    * - Lane clock pins (taps) matched, SS and FF
      - 2.5 and 2.1 ps
      - 0.5 and 0.5 ps
@@ -370,7 +374,59 @@ not run yet.
    * - CI, clean clone and empty HOME
      - 16 min 14 s at ``5e52ad5``, idle machine
      - 17 min 19 s at ``f7abc27``, idle machine (17 min 44 s at ``5406314`` beside the
-       lane's record run on 8 cores)
+       lane's record run on 8 cores); the CI run that landed ``a646830`` reported
+       16 min 29 s
+   * - Clean ``make -k signoff`` and ``make release``
+     - 113 min 15 s and 68 min 15 s at ``8633804``, the sign-off beside a record run
+     - 114 min 12 s and 53 min 46 s at ``a646830``, idle machine
 
 The clock insertions and skews are the same in both modes. Release 1.0's strip path is the
 rebuild's, measured with the sign-off command's parasitics of that layout.
+
+Clean sign-off and release
+--------------------------
+
+One ``make -k signoff`` from a clean clone of ``a646830``, with an empty build folder, built
+both levels from the RTL to GDS, ran the sign-off command on each and then every own check.
+It exited 0 after 114 minutes 12 seconds on an otherwise idle machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   REPAIR CENSUS PASS (both levels), REPAIR PATHS PASS (both levels)
+   SCAN FLUSH PASS (both levels)
+   GATING PASS
+   VT MIX PASS
+   FLAT TIMING PASS: 6 mode and corner runs, every slack at least 0 ps
+   CLOCK CHECK PASS: 4 mode and corner runs within every limit
+   POWER RATIO PASS: cells of the top and its lanes, idle is 8.44% of sustained (at most 15%)
+   RESET-X PASS
+   FLOORPLAN CHECK PASS
+
+The clone's folder gave the sign-off command no locked copies, so both runs read ``lock`` as
+not applicable. ``signoff run ... --only lock`` on the same clone then passed at both levels
+(3 of 3 items each), with a link beside the clone that showed the command the locked copies;
+the release runs below ran with the same link and passed ``lock`` too.
+
+Every figure of both sign-off reports equals the record runs' in ``runs/signoff.csv`` (the
+file rounds to six digits), and the record check passed at both levels. The repair census and
+its path classes, flat timing's table, the clock check, the pin orders that
+``scripts/pin_order.py`` writes and the trunk plan that ``scripts/trunk_plan.py`` writes from
+this run equal those of the record runs and the committed files, so ``make record`` was not
+needed. Flat timing's worst paths are those of the record runs: setup +36.8 ps in ``func``
+at SS, ``u_lane1/u_erasure/flags_first`` to ``work_queue[0][9]``; hold +1.3 ps in ``shift``
+at FF, ``u_ring/ring_out_data[0]`` to ``scan_out[32]``, and +1.7 ps in ``func`` at FF,
+``u_ring/ring_out_data[7]`` to its port.
+
+Then ``make release`` ran the release bars of both levels side by side on the clone's
+databases, in 53 minutes 46 seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the sign-off runs'. ``make trunk-plan`` left ``runs/trunk_plan.rst``
+unchanged, and ``make handoff`` built the hand-off set of both levels (27 files) in 22
+seconds.

@@ -569,6 +569,46 @@ beside this table give the paths, the cause and the fix.
      - n/a
      - n/a
      - 12_two_phase_ring
+   * - Clean sign-off, commit a646830 (release 1.1)
+     - fec_lane
+     - GDS, whole sign-off (PASS)
+     - +37.7
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 6,492.3
+     - 12_two_phase_ring
+   * - Clean sign-off, commit a646830 (release 1.1)
+     - fec_top
+     - GDS, whole sign-off (PASS)
+     - +50.0
+     - 0.0
+     - +17.4
+     - 0
+     - 0
+     - 1,505.1
+     - 12_two_phase_ring
+   * - Clean sign-off, commit a646830 (release 1.1)
+     - flat
+     - flat timing (PASS)
+     - +36.8
+     - 0.0
+     - +1.3
+     - n/a
+     - n/a
+     - n/a
+     - 12_two_phase_ring
+   * - Release runs, commit a646830 (release 1.1)
+     - fec_lane, fec_top
+     - signoff run --release (PASS, both levels)
+     - +37.7, +50.0
+     - 0.0
+     - +10.8, +17.4
+     - 0
+     - 0
+     - n/a
+     - 12_two_phase_ring
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's

@@ -20,26 +20,33 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
-Release 1.0 (commit `3e6c923`, tag `v1.0`) is signed off; see [Release 1.0](#release-10).
-Release 1.1 is in preparation on the same specification, targets and locked limits. It takes
-out the hold repair that the design itself caused: the register ring is built in two phases,
-so that its paths meet `clk_ring`'s 300 ps of hold uncertainty by construction, the timing
-views of both levels hold the DSP inputs' checks to `scan_en` at 0, so that the port strip is
-no longer padded for the scan mode, and each buffer's overflow counter keeps to its buffer
-column ([runs/12_two_phase_ring.rst](runs/12_two_phase_ring.rst)). The design review's R15
-closes with it.
+Release 1.1 (commit `a646830`, tag `v1.1`) is signed off; see [Release 1.1](#release-11).
+Release 1.0 (commit `3e6c923`, tag `v1.0`) stays signed off and buildable; see
+[Release 1.0](#release-10). Release 1.1 keeps release 1.0's specification, targets and locked
+limits, and takes out the hold repair that the design itself caused: the register ring is
+built in two phases, so that its paths meet `clk_ring`'s 300 ps of hold uncertainty by
+construction, the timing views of both levels hold the DSP inputs' checks to `scan_en` at 0,
+so that the port strip is no longer padded for the scan mode, and each buffer's overflow
+counter keeps to its buffer column ([runs/12_two_phase_ring.rst](runs/12_two_phase_ring.rst)).
+The design review's R15 closes with it.
 
-Both levels' record runs (every sign-off check, with the figures written to
-`runs/signoff.csv`) gave SIGNOFF PASS: `fec_lane` at commit `5406314` with 26 checks, and
-`fec_top` at commit `df89437`, whose lane is the same, with 29. Every own script passed on
-those runs: the repair census, the scan flush of all 35 chains on the routed netlists, the
-gated share, the Vt mix, flat timing in both modes at SS, TT and FF, the clock targets in both
-modes at SS and FF, the idle-power ratio, the reset check and the floorplan and channel check.
-Still to run for release 1.1: one clean `make -k signoff`, `make release` and `make handoff`.
-Every stage repeats exactly at its pinned thread count, so the clean run should give the same
-figures. `signoff/pending` holds no row.
+One `make -k signoff` from a clean clone of `a646830`, with an empty build folder, exited 0
+after 114 minutes 12 seconds: SIGNOFF PASS for `fec_lane` (26 checks) and `fec_top` (29),
+and every own script passed (the repair census, the scan flush of all 35 chains on the
+routed netlists, the gated share, the Vt mix, flat timing in both modes at SS, TT and FF, the
+clock targets in both modes at SS and FF, the idle-power ratio, the reset check and the
+floorplan and channel check). Every figure of both sign-off runs, the census, flat timing,
+the clock check, the pin orders and the trunk plan equal those of the record runs
+(`fec_lane` at `5406314`, `fec_top` at `df89437`) to the last digit, so `runs/signoff.csv`
+stands. `make release` then passed the release bars at both levels, side by side, in 53
+minutes 46 seconds, and `make handoff` built the hand-off set in 22 seconds. The clone's
+folder gave the sign-off command no locked copies to compare, so the two sign-off runs read
+`lock` as not applicable; the lock check on the same clone passed at both levels, and the
+release runs ran and passed it. `signoff/pending` holds no row, and nothing is open.
 
-| Target (the specification's) | Limit | Release 1.0 | Release 1.1, record runs | Run |
+The figures below are release 1.1's clean run's; release 1.0's come from its clean runs.
+
+| Target (the specification's) | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | 53.139 Gb/s | top sign-off, workload run |
 | Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | 74 cycles | top sign-off, workload run |
@@ -79,8 +86,8 @@ which close between codewords while a lane runs, cover 87.0% of a lane's clk_cor
 What is closed: the reference model, the RTL of every unit, the top-level testbench, the
 constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
 strip where every south port has a top buffer and a wire, the top's grid fed at the
-specification's 40 µm points, release 1.0's whole sign-off, release runs and hand-off set,
-and for release 1.1 both levels' record runs and every own check on their layouts.
+specification's 40 µm points, and the whole sign-off, release runs and hand-off set of
+release 1.0 and of release 1.1. Nothing is open.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
 [doc/verification.rst](doc/verification.rst). The flat hold margin is 1.3 ps in the shift mode at FF, from the top node's `ring_out_data[0]` to `scan_out[32]` (3.4 ps in release 1.0). The top's clk_core insertion at SS is 349.1 ps, 0.9 ps under its 350 ps cap, and the top's setup slack fell from +111.6 to +50.0 ps with the counters kept in their columns. The lane's netlist fills the frozen outline to 54.6% at the floorplan, against 54.0% in release 1.0, within the floorplan check's one point: the ring's falling-edge copies add about 34 µm² of flops, although the routed cell area falls. The grid's via arrays of 32 nm cuts in
@@ -117,7 +124,8 @@ the testbench and mutant run on 10 cores and coverage on 2 beside the layout's s
 minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
 [runs/10_closure.rst](runs/10_closure.rst)). At `f7abc27`, with the two-phase ring, it took
 17 minutes 19 seconds on the idle machine (17 minutes 44 seconds at `5406314` beside the
-lane's record run on 8 cores). The mutants are its longest part.
+lane's record run on 8 cores), and the CI run that landed `a646830` reported 16 minutes 29
+seconds. The mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
@@ -125,9 +133,10 @@ command on each (`build/signoff/fec_lane_full` on 8 cores, then
 scan flush on the routed netlists, the gated share and Vt mix, flat timing, the clock
 targets and the idle-power ratio, and last the reset and floorplan checks. A run that is
 OPEN or FAIL stops make, hence `-k`. From a clean clone it took 120 minutes at `5c8b2c7`
-and 113 minutes at `8633804`, each beside other runs (runs/11_grid_release.rst). After it,
+and 113 minutes at `8633804`, each beside other runs (runs/11_grid_release.rst), and 114
+minutes at `a646830` on an otherwise idle machine (runs/12_two_phase_ring.rst). After it,
 `make release` runs the sign-off command's release bars on both levels side by side
-(`build/signoff/*_release`, 68 minutes at `8633804`), which compare their figures
+(`build/signoff/*_release`, 68 minutes at `8633804`, 54 minutes at `a646830`), which compare their figures
 with `runs/signoff.csv`; `make record` writes that file again from runs of their own. The
 sign-off's record check holds a run's main figures within 2% of that file, so a change that
 moves them needs `make record` before a clean run can pass.
@@ -145,6 +154,58 @@ link to a cache folder.
 
 The solver's size is a design define: `+define+SOLVER_PE_COUNT=12` (8 to 24) builds
 another variant; the default is 8.
+
+## Release 1.1
+
+Release 1.1 is commit `a646830`, tagged `v1.1`. Its figures come from one `make -k signoff`
+and one `make release` on a clean clone of that commit, with an empty build folder, on an
+otherwise idle machine:
+
+    SIGNOFF PASS fec_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    REPAIR CENSUS PASS, REPAIR PATHS PASS, SCAN FLUSH PASS (both levels)
+    GATING PASS, VT MIX PASS
+    FLAT TIMING PASS: 6 mode and corner runs, every slack at least 0 ps
+    CLOCK CHECK PASS: 4 mode and corner runs within every limit
+    POWER RATIO PASS: cells of the top and its lanes, idle is 8.44% of sustained (at most 15%)
+    RESET-X PASS, FLOORPLAN CHECK PASS
+    make release:
+    SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off runs found no locked copies from the clone's folder, so `lock` reads not
+applicable there; `signoff run ... --only lock` on the same clone passed at both levels, and
+for the release runs a link beside the clone showed the command the locked copies, and both
+ran and passed it. Every figure equals both levels' record runs, which wrote
+`runs/signoff.csv`, so no `make record` was needed. The pin orders that `make pin-order`
+writes and the trunk plan that `make trunk-plan` writes from this run equal the committed
+`doc/pin_order_fec_lane.rst`, `doc/pin_order_fec_top.rst` and `runs/trunk_plan.rst`. Records:
+[runs/12_two_phase_ring.rst](runs/12_two_phase_ring.rst).
+
+It contains:
+
+- `fec_lane` and `fec_top` routed to GDS, the top with its four lanes merged, signed off at
+  SS, TT and FF in the `func` and `shift` modes, with the two-phase register ring, the
+  mode-aware timing views and the counters' placement regions;
+- the hand-off set of both levels, as for release 1.0: GDS, LEF, Liberty at SS, TT and FF
+  (one session a corner, the DSP inputs' checks held to `scan_en` at 0), the final netlists,
+  SPEF at each extraction corner, the SDC of each mode, the pin orders and the trunk plan;
+- the specification, the interface and integration notes, the verification plan, the design
+  review, and the run records.
+
+The commits after `a646830` change no design, constraint, flow or Makefile input: they add
+this section, the design review's R23, the trace of release 1.0's `clk_ring` insertion
+(`scripts/clock_tree_paths.py`, which no target runs) and the records of these runs.
+
+To rebuild it from a clean checkout of `v1.1` (or `a646830`), with the tools in
+[tools/README.rst](tools/README.rst) and the sign-off command installed:
+
+    make -k signoff      # both levels to GDS, their sign-off and the own checks
+    make release         # the release bars on both levels
+    make trunk-plan      # the trunk plan from the clock check
+    make handoff         # the hand-off set, under build/handoff
+
+Release 1.0 is built the same way from `v1.0` (`3e6c923`).
 
 ## Release 1.0
 
@@ -184,7 +245,7 @@ The views are generated, never committed.
 
 Release 1.0 is commit `3e6c923`, tagged `v1.0`. The commits after it up to `4cdbb5c` give CI's
 testbench and mutant run more cores and update this README. The later ones carry the work
-toward release 1.1 (see [Status](#status)) and change the design, flow and documents.
+of release 1.1 (see [Release 1.1](#release-11)) and change the design, flow and documents.
 
 ## Tools
 
