@@ -122,7 +122,10 @@ census folder give every shared row.
    * - Lane
      - ``clk_ring``
      - Ring registers: hold and count loops, base registers, register reads and writes,
-       byte path, synchronous reset, with the scan hops that share their cells
+       byte path, synchronous reset, with the scan hops that share their cells (1.1: one
+       cell, which the census labels ``clk_ring`` and ``clk_rx`` but whose traced paths are
+       all on ``clk_rx``: the precode's ``rx_stopped`` loop and its scan hop into the FIFO's
+       ``write_gray``; no functional ring path runs through it)
      - 1,251
      - 1
    * - Lane
