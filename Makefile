@@ -463,7 +463,7 @@ repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
   power-ratio
 
-signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan
+signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan unit-tests
 
 # Release: the sign-off command's release bars on both routed levels, after make signoff. The runs
 # go side by side, since the top's reads the lane's sign-off run, not its release run. A release
@@ -551,3 +551,6 @@ handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef
 	cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}' | tee MANIFEST
 
 .PHONY: views-top pin-order handoff
+
+# Unit testbenches, each with the broken copies that it must fail on
+include tests/unit/unit.mk

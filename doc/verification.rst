@@ -196,9 +196,10 @@ the erasure, solver and errata chain at SOLVER_PE_COUNT 8, 10, 12 and 24, the Ch
 Forney stage, the syndrome stage, the whole lane, the FIFO under random resets on both
 sides, the top's buffer, trunk, ring node and SRAM model, and the event counter. Two more run
 each ring node beside its copy from release 1.0, which ``tests/unit/gen_release_nodes.py``
-writes into a build folder from the tag ``v1.0``, together with the file lists that you
-pass to ``tools/simulate.sh``. Both nodes get the same random frames, resets and
-``clk_core`` and ``clk_rx`` traffic, and every ring byte, counter clear and output in the
+writes into a build folder from the tag ``v1.0``, or from release 1.0's commit ``3e6c923``
+in a clone that holds no tags. A shallow clone without that commit cannot run them. Both
+nodes get the same random frames, resets and ``clk_core`` and ``clk_rx`` traffic, and
+every ring byte, counter clear and output in the
 other domains must match, except for the two differences given in "Shiprock-FEC
 specification", section "Register ring timing". A counter or STATUS read is therefore
 compared exactly only after its source has been still for four ``clk_ring`` cycles, and a
@@ -208,8 +209,105 @@ zero-delay simulation, so these two testbenches cannot find one. The lane's test
 found that a ring reset shorter than half a ``clk_ring`` period, ending just before an
 offer of CONTROL, left the ``clk_rx`` copy at the written value (53 of 825 pulses in a
 sweep of its start and width). The node now offers the reset value again after every ring
-reset, and the same sweep and 36 seeds of the testbench pass. Each testbench was seen
-to fail on deliberately broken copies of its unit. They are run by hand and not in CI.
+reset, and the same sweep and 36 seeds of the testbench pass.
+
+Running them
+------------
+
+``make unit-tests`` writes each testbench's vectors, builds it with the RTL in the
+simulator that the own checks use, and runs it, two testbenches at a time with one
+simulator thread each. The solver chain runs at the four SOLVER_PE_COUNT values and each
+differential testbench at seeds 1 to 4, all others at seed 1. A run passes only when the
+testbench prints ``UNIT PASS`` and the simulator exits with 0, because several testbenches
+report a failure without changing the exit code. The target prints each run's result as it
+ends and a table at the end, and fails if any run fails or cannot run, and also if a
+testbench in ``tests/unit/`` has no entry in ``tests/unit/run_unit_tests.py``. Vectors,
+file lists and logs go to ``build/unit/clean``. ``make signoff`` runs ``make unit-tests``.
+
+``make unit-tests-broken`` runs each testbench on its broken copies instead, in
+``build/unit/broken``. A broken copy is a patch in ``tests/unit/broken/``, applied with
+``patch -p1`` and no fuzz to a copy of ``rtl/``, that plants one deliberate fault. The
+target passes only if every run on a broken copy fails on the testbench's own checks. A
+patch that no longer applies, or a run that ends without a verdict, fails the target, so
+when you change a unit you may have to write its patch again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 46 16
+
+   * - Testbench
+     - Runs
+     - Broken copy
+     - Errors a run
+   * - ``lane_syndrome_tb``
+     - seed 1
+     - The accumulator adds each word without the word step
+     - 47
+   * - ``lane_solver_tb``
+     - P = 8, 10, 12, 24
+     - The recurrence length update loses its + 1
+     - 747 at each P
+   * - ``lane_chien_forney_tb``
+     - seed 1
+     - The error value's Omega(y) leaves out its constant term
+     - 1,604
+   * - ``fec_lane_tb``
+     - seed 1
+     - The erasure marking keeps one mark more than the programmed limit
+     - 2
+   * - ``lane_cdc_fifo_tb``
+     - seed 1
+     - The write pointer crosses to the read side in binary, not Gray code
+     - 38,578
+   * - ``gray_event_counter_tb``
+     - seed 1
+     - The carry into the upper half is marked one count late
+     - 63
+   * - ``sram_2clk_128x64_tb``
+     - seed 1
+     - The wrapper ties the macro's write mask to all ones
+     - 424
+   * - ``top_clock_trunk_tb``
+     - seed 1
+     - The SRAM region enable leaves out ``buffer_busy``
+     - 3
+   * - ``top_lane_buffer_tb``
+     - seed 1
+     - A first word that finds a codeword still open does not go back to its start row
+     - 834
+   * - ``top_ring_node_tb``
+     - seed 1
+     - A command passed on to the next node keeps its hop count
+     - 3
+   * - ``lane_ring_node_diff_tb``
+     - seeds 1 to 4
+     - ``reset_sync_fall``, the first stage without its asynchronous reset
+     - 279 to 312
+   * -
+     -
+     - ``reset_sync_fall``, the second stage without its asynchronous reset
+     - 917 to 1,136
+   * -
+     -
+     - No new offer of CONTROL after a ring reset, the fault that the testbench found
+     - 10 to 20
+   * - ``top_ring_node_diff_tb``
+     - seeds 1 to 4
+     - ``reset_sync_fall``, the first stage without its asynchronous reset
+     - 584 to 9,105
+   * -
+     -
+     - ``reset_sync_fall``, the second stage without its asynchronous reset
+     - 11,883 to 14,224
+
+The two ``reset_sync_fall`` faults are the survivors of release 1.1's mutant draws that are
+described under "Surviving mutants". The top node's write decode with bit 2 of the register
+number stuck at 0 was tried on ``top_ring_node_tb`` and passed it, because that testbench
+does not read CONTROL after the counter clears. The ring run of the top-level testbench
+catches that fault.
+
+In a clone without tags, on two jobs, all 21 runs passed on the RTL in 16 s, and all 33
+runs on the broken copies failed in 23 s. CI does not run the unit testbenches.
 
 Own checks
 ==========
