@@ -70,9 +70,11 @@ export REPAIR_CONSTRAINTS = $(PROJECT_DIR)/flow/fec_top/shift_hold.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Mean clk_core latency at the slow corner for the SRAM regions, and so for the ungated branch.
-# The routed tree comes about 10 ps earlier than this estimate on M5, which puts the top's flops
-# and SRAM clock pins in the middle of the specification's 300 to 350 ps.
-export REGION_CLOCK_LATENCY = 335
+# The branches are matched by their means, and each SRAM's two clock pins sit on a leaf buffer of
+# their own (51 fF with the pins' vias) 13 to 27 ps after their region's mean. At 335 ps the
+# latest SRAM pin came to 349.1 ps. At 320 ps it stays more than 10 ps under the 350 ps cap, and
+# the earliest flops stay above 300 ps.
+export REGION_CLOCK_LATENCY = 320
 
 # Routing: the trunk on M6 and M7, every stage's latencies reported by the routes
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fec_top/pre_global_route.tcl
