@@ -38,7 +38,7 @@ define export_def
 endef
 
 FLOORPLAN_HOOKS := $(addprefix $(PROJECT_DIR)/flow/,dimensions.tcl pins.tcl scan_twins.tcl scan_swap.tcl tapcell.tcl)
-PLACE_HOOKS := $(addprefix $(PROJECT_DIR)/flow/,place_dont_use.tcl scan_stitch.tcl flow_checks.tcl place.tcl)
+PLACE_HOOKS := $(addprefix $(PROJECT_DIR)/flow/,place_dont_use.tcl scan_stitch.tcl spares.tcl flow_checks.tcl place.tcl)
 
 # Lane partition
 

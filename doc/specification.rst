@@ -1269,6 +1269,249 @@ alone, the rails dropped 1.93% at their midpoints, 54 µm from the nearest
 strap, against the top's 2%.
 
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that you can change a function
+later by a metal-only ECO. The first such change planned is the counters'
+clear on read, which release 1.2 adds to both ring nodes. The flow adds the
+groups after global placement, once the scan chains are stitched, so no spare
+flop is on a chain. A group stands near a point found from the placed design.
+Its cells are placed, not fixed, and detailed placement legalizes them with
+the other cells.
+
+Every input of a spare is tied low by a tie cell of its group, and every
+output is left open, so a spare is on no clock net and no timed path. The
+combinational spares and their tie cells are ``dont_touch``, which keeps
+repair from resizing or removing them. The spare flops are left free, because
+the clock tree builder stops on a ``dont_touch`` flop. An ECO must clear
+``dont_touch`` on a spare before it connects it.
+
+A spare's instance name gives its region, its group and its kind, as
+``spare_REGION_GG_KIND_I``. REGION is the unit's instance name without
+``u_``, GG the group within the region, and I the cell within the group
+(for example ``spare_ring_node_03_nand2_1``). The own checks tell the spares
+from the other cells by this name.
+
+Group contents
+~~~~~~~~~~~~~~
+
+All spares are x1 cells in RVT. That is the smallest size that the flow's
+``DONT_USE_CELLS`` allows, and the flavour that synthesis gives nearly all
+flops and most gates. RVT also leaks least while the spares wait. In a trial
+with LVT spares, power recovery turned the free falling-edge spare flops into
+RVT.
+
+.. list-table:: A full group
+   :header-rows: 1
+   :widths: 22 18 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - Inverter
+     - ``INVx1``
+     - 2
+     - Polarity, and the select of the mux
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Conditions and their combination
+   * - AND-OR-invert, OR-AND-invert
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - A term added to a condition
+   * - Two-input mux
+     - ``AO22x1``
+     - 1
+     - The kit has no mux cell. The AO22 takes one data input with the select
+       and the other with the select inverted by an inverter of the group.
+       With one input pair left tied it is an AND gate.
+   * - XOR
+     - ``XOR2x1``
+     - 1
+     - A term of the syndrome and Chien XOR trees
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - Fan-out, or a short delay for hold
+   * - Rising-edge flop
+     - ``SDFHx1``
+     - 1
+     - A scan flop with D, SI, SE and CLK tied low, so that a flop taken into
+       use is a scan flop like every other functional flop
+   * - Falling-edge flop
+     - ``DFFLQNx1``
+     - 1
+     - A falling-edge register of the ring (the kit's falling-edge flop has
+       no scan twin), with D and CLK tied low
+   * - Tie cell
+     - ``TIELOx1``
+     - 3
+     - The group has 29 inputs, so three tie cells hold at most 10 each
+
+A full group is 16 cells and 1.837 µm². Its cells stand in three rows, one
+for each tie cell with the cells that it holds.
+
+The ring nodes also carry groups of gates alone, for the clear on read:
+4 ``INVx1``, 4 ``NAND2x1``, 4 ``NOR2x1`` and 4 ``AO22x1``, with three
+``TIELOx1`` that hold 12 inputs each. Such a group is 19 cells and
+1.531 µm², and stands in the three rows above one of the node's full groups.
+
+Counts from the changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that a unit could need is small: a term added to a condition, a
+select or a polarity corrected, a bit of state added, or a term of a GF(2^10)
+XOR tree. One full group covers such a change, with a flop of each edge. Its
+gates must stand near the logic that they change, because a spare wire in
+the 889 ps ``clk_core`` cycle costs delay, and the syndrome and Chien trees
+are wire-bound already. Each clock domain of a unit needs its own group,
+because an ECO clocks a spare flop from a clock net beside it.
+
+In the lane the groups therefore stand on a 7 × 7 grid over the
+106.7 × 104.8 µm core, 15.2 × 15.0 µm a grid cell, so that a spare is about
+one grid cell from any gate. Each grid cell's group goes to the unit with the
+most cells in it, at that unit's cell nearest the grid cell's centre. A unit
+that gets fewer groups than the least number below gets the rest where most
+of its cells lie more than 10 µm from a group. The top has no grid, since
+SRAMs fill most of its north strip. Each of its regions gets its groups by
+that same rule.
+
+.. list-table:: Lane groups by unit
+   :header-rows: 1
+   :widths: 18 16 40 10 16
+
+   * - Unit
+     - Clocks
+     - Changes that it could need
+     - Least
+     - Placed
+   * - ``u_precode``
+     - ``clk_rx``
+     - The level map or the bypass of one symbol: XOR and inverters
+     - 1
+     - 1
+   * - ``u_erasure_mark``
+     - ``clk_rx``
+     - The run-end rule or the limit compare: a few gates and a flop
+     - 1
+     - 1
+   * - ``u_fifo``
+     - ``clk_rx``, ``clk_core``
+     - A pointer or flag term on either side, a flop of each clock
+     - 2
+     - 5
+   * - ``u_sequencer``
+     - ``clk_core``
+     - A state or stage-gate enable condition
+     - 1
+     - 1
+   * - ``u_syndrome``
+     - ``clk_core``
+     - A term of an XOR tree
+     - 1
+     - 5
+   * - ``u_erasure``
+     - ``clk_core``
+     - A select or term in the locator loop
+     - 1
+     - 10
+   * - ``u_solver``
+     - ``clk_core``
+     - A select or term in the key-equation loop
+     - 1
+     - 6
+   * - ``u_errata``
+     - ``clk_core``
+     - A select or term of the errata polynomials
+     - 1
+     - 8
+   * - ``u_chien_forney``
+     - ``clk_core``
+     - A term of the Chien XOR tree or of Forney's division
+     - 1
+     - 13
+   * - ``u_ring_node``
+     - ``clk_ring`` both edges
+     - The clear on read, and a margin for one more change
+     - 4 and 2 of gates alone
+     - 4 and 2 of gates alone
+
+The big decode units get their groups from the grid, which gives each about
+one group for 650 to 950 cells. The small units get theirs from the least
+number.
+
+At a ring node the clear on read takes about 30 to 40 gates: for each
+counter the decode of its read command and an OR into its existing clear,
+the CONTROL bit's load mux and read-back, and the reset rule on the 16-bit
+read value, which is 16 AND functions. It also takes the CONTROL bit and its
+falling-edge copy, and the settled design allows up to four flops of each
+edge. The node's four full groups give 44 gates and 4 flops of each edge, and
+its two groups of gates alone 32 gates more, 8 of them AO22 cells that serve
+as AND gates.
+
+.. list-table:: Top groups by region
+   :header-rows: 1
+   :widths: 18 18 42 22
+
+   * - Region
+     - Clocks
+     - Changes that it could need
+     - Groups
+   * - ``u_buffer0`` to ``u_buffer3``
+     - ``clk_core`` region, ``clk_ring``
+     - The write and read control, the output XOR and framing, the
+       overflow count
+     - 2 each
+   * - ``u_trunk``
+     - ``clk_core``
+     - A trunk gate's enable, whose logic stands at each lane's tap
+     - 4, one a tap
+   * - ``u_ring``
+     - ``clk_ring`` both edges
+     - The clear on read of the four OVERFLOW counters, and the reset rule
+       with ``core_rst_in_ring_n``
+     - 4 and 2 of gates alone
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+   :widths: 16 16 16 18 34
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share of the routed cell area
+   * - ``fec_lane``
+     - 54 full, 2 of gates alone
+     - 902
+     - 102.3 µm²
+     - 1.58% of the 6,489 µm² without spares
+   * - ``fec_top``
+     - 16 full, 2 of gates alone
+     - 294
+     - 32.5 µm²
+     - 2.15% of the 1,508 µm² without spares
+
+The lane's utilization at the floorplan is still the synthesized netlist's,
+since the spares join after it. They add about 0.9 points to the routed
+utilization. The top's share is above the lane's, because its own logic is
+small and two of its needs, the ring node's change and the four taps, do not
+scale with it.
+
+The own checks tell the spares apart by their names. The floorplan check
+holds every spare to the name rule, to its tie cells and open outputs and to
+RVT, counts each region's groups against the settings, and fails on a spare
+scan flop on a chain or on a cell that stands like a spare under another
+name. The scan flush, the gated share and the clock check leave out the spare
+flops while their inputs are tied. The SLVT share is taken without the
+spares, and flat timing counts their open outputs apart from the other
+drivers without loads. The repair census gives the spares a cause of their
+own and fails when repair has resized or removed one.
+
+
 Scan
 ====
 

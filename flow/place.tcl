@@ -1,6 +1,12 @@
-# After global placement: stitch the scan chains, then report timing and the flow checks
+# After global placement: stitch the scan chains, add the spare cells, then report timing and the
+# flow checks
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Add the spares after the stitch, so that no spare flop joins a chain
+if {[info exists ::env(SPARE_REGIONS)]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 # Report setup and hold over both corners, then the slow corner's setup paths and the fast corner's hold,
 # by placement parasitics

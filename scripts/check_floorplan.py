@@ -14,6 +14,10 @@ MAX_CHAIN_LENGTH = 1000
 SYNCHRONIZER = re.compile(r"[./](sync_meta|sync_out|rst_meta_n|sync_rst_n)(\\?\[|\$|$)")
 OUTPUT_PINS = {"QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L"}
 LAYER_LIMIT = {"fec_lane": "M5", "fec_top": "M7"}
+SPARE = re.compile(r"^spare_")
+SPARE_NAME = re.compile(r"^spare_([a-z0-9_]+)_(\d\d)_(inv|nand2|nor2|aoi21|oai21|ao22|xor2|buf|sdfh|dfflqn|tie)_(\d+)$")
+TIE = re.compile(r"^TIE(LO|HI)")
+MAX_TIE_LOADS = 12
 
 # Pin sides by port name, first match counts
 PIN_SIDES = {
@@ -108,6 +112,16 @@ def config_value(path, name):
     return None
 
 
+def config_words(path, name):
+    """Words of a setting that may continue over several lines, or an empty list."""
+    text = pathlib.Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(rf"\s*(?:override\s+)?(?:export\s+)?{name}\s*\??=(.*)", line)
+        if match:
+            return match.group(1).split()
+    return []
+
+
 def side_of(pin, die):
     x, y = pin["x"], pin["y"]
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -117,9 +131,12 @@ def side_of(pin, die):
 def check_utilization(level, floorplan, sizes, faults):
     cell_area = 0.0
     macro_area = 0.0
-    for component in floorplan.components.values():
+    spares = 0
+    for name, component in floorplan.components.items():
         width, height, kind = sizes.get(component["master"], (0.0, 0.0, ""))
-        if kind.startswith("CORE") and "WELLTAP" not in kind and "ENDCAP" not in kind:
+        if SPARE.match(name):
+            spares += 1
+        elif kind.startswith("CORE") and "WELLTAP" not in kind and "ENDCAP" not in kind:
             cell_area += width * height
         elif kind.startswith("BLOCK"):
             macro_area += width * height
@@ -129,7 +146,7 @@ def check_utilization(level, floorplan, sizes, faults):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2 - macro_area
     utilization = cell_area / core_area
     print(f"check_floorplan: cell area {cell_area:.1f} um2 in {core_area:.1f} um2 of core outside the macros, "
-          f"utilization {100 * utilization:.1f}% at the floorplan")
+          f"utilization {100 * utilization:.1f}% at the floorplan, {spares} spare cells left out")
     if level == "fec_lane" and abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"lane utilization {100 * utilization:.1f}% is not {100 * LANE_UTILIZATION:.0f}% "
                       f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -310,12 +327,91 @@ def check_chains(placed, faults):
         for member in members:
             if SYNCHRONIZER.search(member):
                 faults.append(f"synchronizer flop {member} is on a chain")
-    left = scan_flops - on_chain
+    # Spare scan flops stay off the chains until an ECO takes them into use
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    for name in sorted(spares & on_chain):
+        faults.append(f"spare flop {name} is on a chain")
+    left = scan_flops - on_chain - spares
     if left:
         faults.append(f"{len(left)} scan flops on no chain, such as {sorted(left)[0]}")
     if chains == 0:
         faults.append("no scan chain found")
-    print(f"check_floorplan: {chains} chains, {len(on_chain)} of {len(scan_flops)} scan flops stitched")
+    print(f"check_floorplan: {chains} chains, {len(on_chain - spares)} of {len(scan_flops - spares)} scan flops stitched, "
+          f"{len(spares)} spare scan flops apart")
+
+
+def check_spares(config, placed, sizes, faults):
+    """Spare cells by the name rule: groups in every planned region, inputs tied low, outputs open."""
+    pins = {}
+    for net, connections in placed.nets.items():
+        for component, pin in connections:
+            pins.setdefault(component, []).append((pin, net))
+    tied = {net for net, connections in placed.nets.items()
+            if any(TIE.match(placed.components.get(c, {}).get("master", "")) and pin in OUTPUT_PINS
+                   for c, pin in connections)}
+
+    # Hold every spare to its name, its tie cells and its open outputs
+    groups = {}
+    area = {}
+    for name, component in sorted(placed.components.items()):
+        if not SPARE.match(name):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            faults.append(f"spare {name} does not follow the name rule spare_REGION_GROUP_KIND_INDEX")
+            continue
+        region, group, kind, _ = match.groups()
+        groups.setdefault(region, {}).setdefault(group, set()).add(kind)
+        width, height, _ = sizes.get(component["master"], (0.0, 0.0, ""))
+        area[(region, kind)] = area.get((region, kind), 0.0) + width * height
+        for pin, net in pins.get(name, []):
+            if kind == "tie":
+                loads = len(placed.nets[net]) - 1
+                if loads > MAX_TIE_LOADS:
+                    faults.append(f"spare tie cell {name} holds {loads} pins low, over {MAX_TIE_LOADS}")
+            elif pin in OUTPUT_PINS:
+                faults.append(f"spare {name} drives net {net}")
+            elif net not in tied:
+                faults.append(f"spare {name} pin {pin} is on net {net}, which no tie cell drives")
+        if not component["master"].endswith("_R"):
+            faults.append(f"spare {name} is {component['master']}, not RVT")
+
+    # Find cells that stand like spares, every input tied and no output wired, outside the name rule
+    for name, component in placed.components.items():
+        connected = pins.get(name, [])
+        if SPARE.match(name) or TIE.match(component["master"]) or not connected:
+            continue
+        if all(net in tied for pin, net in connected) and not any(pin in OUTPUT_PINS for pin, _ in connected):
+            faults.append(f"{name} ({component['master']}) has every input tied and no output wired, "
+                          f"but its name is not a spare's")
+
+    # Count the groups of each region against the plan
+    plan = config_words(config, "SPARE_REGIONS")
+    logic_words = config_words(config, "SPARE_LOGIC_GROUPS")
+    logic_plan = dict(zip(logic_words[::2], map(int, logic_words[1::2])))
+    total_area = sum(width * height for component in placed.components.values()
+                     for width, height, kind in [sizes.get(component["master"], (0.0, 0.0, ""))]
+                     if kind.startswith("CORE") and "WELLTAP" not in kind and "ENDCAP" not in kind)
+    spare_area = sum(area.values())
+    for instance, minimum in zip(plan[::2], map(int, plan[1::2])):
+        region = instance.removeprefix("u_")
+        full = sum(1 for kinds in groups.get(region, {}).values() if "sdfh" in kinds)
+        logic = len(groups.get(region, {})) - full
+        region_area = sum(value for (name, _), value in area.items() if name == region)
+        print(f"check_floorplan: spares in {region}: {full} full groups and {logic} of gates alone, {region_area:.2f} um2")
+        if full < minimum:
+            faults.append(f"region {region} has {full} full spare groups, fewer than its {minimum}")
+        if logic < logic_plan.get(instance, 0):
+            faults.append(f"region {region} has {logic} spare groups of gates alone, fewer than its "
+                          f"{logic_plan[instance]}")
+    unplanned = set(groups) - {instance.removeprefix("u_") for instance in plan[::2]}
+    for region in sorted(unplanned):
+        faults.append(f"spares in region {region}, which the settings do not plan")
+    if plan and not groups:
+        faults.append("the settings plan spares, and the placed design has none")
+    share = 100 * spare_area / total_area if total_area else 0.0
+    print(f"check_floorplan: {sum(len(g) for g in groups.values())} spare groups, {spare_area:.2f} um2, "
+          f"{share:.2f}% of {total_area:.1f} um2 of placed cells")
 
 
 def check_layers(level, config, placed, faults):
@@ -357,6 +453,7 @@ def main():
         if len(lanes) == 4:
             check_keep_outs(placed, lanes, sizes, faults)
     check_chains(placed, faults)
+    check_spares(args.config, placed, sizes, faults)
     check_layers(args.level, args.config, placed, faults)
 
     for fault in faults:

@@ -10,6 +10,7 @@ import netlist
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"(^|/)spare_")
 
 
 class ClockTracer:
@@ -77,10 +78,20 @@ def count_level(module, directions, clock, label):
     gated = 0
     gates = set()
     other_roots = {}
+    spares = 0
     for cell, name, pins in module.instances:
         if not FLOP.match(cell):
             continue
+        if "CLK" not in pins:
+            faults.append(f"{label}: clock pin of {name} is open")
+            continue
         root, passed, stop = tracer.trace(pins["CLK"][0])
+
+        # Count the spare flops apart while their clocks are tied low. One that an ECO has clocked
+        # counts as any other flop.
+        if SPARE.search(name) and root is None and stop.startswith("TIE"):
+            spares += 1
+            continue
         if root is None:
             faults.append(f"{label}: clock of {name} stops at {stop}")
             continue
@@ -94,7 +105,7 @@ def count_level(module, directions, clock, label):
     share = 100.0 * gated / total if total else 0.0
     others = ", ".join(f"{count} on {root}" for root, count in sorted(other_roots.items()))
     print(f"check_gating: {label}: {total} {clock} flops, {gated} behind one of {len(gates)} gates "
-          f"({share:.1f}%); other clocks: {others or 'none'}")
+          f"({share:.1f}%); other clocks: {others or 'none'}; {spares} spare flops with tied clocks apart")
     return total, gated, tracer, faults
 
 

@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 
 import flat_timing
@@ -18,6 +19,9 @@ LIMITS = {
     "level_skew": 80.0,
     "hierarchy_skew": 100.0,
 }
+
+# Spare flops, whose clock pins are tied low until an ECO takes them into use
+SPARE = re.compile(r"(^|/)spare_")
 
 # Taps of the clk_core trunk, as clock_check.tcl names them
 TAPS = [f"lane_gate{index}" for index in range(4)] + [f"region_gate{index}" for index in range(4)] + ["ungated"]
@@ -49,15 +53,20 @@ def judge(lines, limits):
     arrivals = {}
     seen = {}
     unclocked = []
+    spares = 0
     for fields in lines:
         if fields[0] != "sink":
             continue
         clock, level, _, _, _, late, pin = fields[1:8]
+        if clock == "-" and SPARE.search(pin):
+            spares += 1
+            continue
         if clock == "-" or not math.isfinite(float(late)):
             unclocked.append(pin)
             continue
         seen[pin] = seen.get(pin, 0) + 1
         arrivals.setdefault((clock, level), []).append(float(late) - sources.get(clock, 0.0))
+    print(f"  {spares} spare flops with tied clocks left out")
     if unclocked:
         faults.append(f"{len(unclocked)} sinks reached by no clock, such as {' '.join(unclocked[:3])}")
     shared = [pin for pin, count in seen.items() if count > 1]

@@ -102,9 +102,29 @@ foreach name [dict get $report none] {
 }
 puts "FLAT annotation_reports [llength $files]"
 
+# Kind of a driver whose net reaches no other pin: a spare's open output, the output of a cell
+# whose every input a tie cell holds but whose name is not a spare's, or any other
+proc open_kind {pin name} {
+  if {[regexp {(^|/)spare_[^/]+/[^/]+$} $name]} {
+    return spare
+  }
+  if {[get_pins -quiet $name] eq ""} {
+    return dangling
+  }
+  set inputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+  foreach input $inputs {
+    set net [get_nets -quiet -of_objects $input]
+    set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      return dangling
+    }
+  }
+  expr {[llength $inputs] ? "unnamed_spare" : "dangling"}
+}
+
 # Count the drivers without parasitics, or with them on part of the net, by level.
 # A driver whose net reaches no other pin is counted apart, because the extraction writes
-# no net for it.
+# no net for it, and the spares' open outputs apart from those.
 set counts {}
 dict for {name kind} $drivers {
   set pin [get_pins -quiet $name]
@@ -120,7 +140,11 @@ dict for {name kind} $drivers {
   set pins [expr {$net in {NULL ""} ? [list $pin] : [sta::net_connected_pins_sorted $net]}]
   set level [net_level $pins]
   if {[llength $pins] < 2} {
-    dict incr counts "$level dangling"
+    set kind [open_kind $pin $name]
+    dict incr counts "$level $kind"
+    if {$kind eq "unnamed_spare"} {
+      puts "FLAT unannotated_example $level $kind $name"
+    }
     continue
   }
   if {$kind eq "partial" && $level eq "boundary" && [abutted $pins]} {

@@ -162,7 +162,8 @@ def flat_session(args, inputs, liberty, mode, corner, script):
 
 def load_faults(lines, trial):
     """Faults of the flat load: lanes linked unlike, clocks without a reference register for their port
-    budgets, and drivers without parasitics or with them on part of their net. Dangling drivers are only counted."""
+    budgets, drivers without parasitics or with them on part of their net, and cells that stand like spares
+    outside their name rule. Dangling drivers and the spares' open outputs are only counted."""
     faults = []
     notes = []
     if ["port", "budgets", "count", "from", "the", "top's", "own", "registers"] not in lines:
@@ -189,6 +190,11 @@ def load_faults(lines, trial):
         text = f"{level}: {count} drivers {'with no' if kind == 'none' else 'with partial'} parasitics"
         if kind == "dangling":
             notes.append(f"{level}: {count} drivers without loads and without parasitics")
+        elif kind == "spare":
+            notes.append(f"{level}: {count} open spare outputs, apart from the drivers without loads")
+        elif kind == "unnamed_spare":
+            faults.append(f"{level}: {count} open outputs of cells whose every input is tied, named outside "
+                          f"the spare rule")
         elif trial and level in ("top", "boundary", "abutted"):
             notes.append(f"{text} (top parasitics not read)")
         elif level == "abutted":

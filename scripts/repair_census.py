@@ -24,8 +24,11 @@ STAGE_NAMES = {"3_3_place_gp": "global placement", "3_place": "placement", "4_ct
                "5_route": "routing", "6_final": "final"}
 ROUTE_STAGE = "5_route"
 
-# Causes by instance name, first match counts
+# Causes by instance name, first match counts. Spares are placed on purpose, so they are a cause
+# of their own and never repair.
+SPARE = re.compile(r"^spare_")
 NAME_CAUSES = [
+    (SPARE, "spares"),
     (re.compile(r"hold"), "hold"),
     (re.compile(r"^(clkbuf|clkload|clk_|cts_)|_root_delay|_branch_delay"), "clock tree"),
     (re.compile(r"^(input|output|port_buffer)\d"), "port buffers"),
@@ -34,7 +37,7 @@ NAME_CAUSES = [
     (re.compile(r"^scan_lockup_\d"), "scan lockups"),
 ]
 CAUSE_ORDER = ["hold", "setup repair", "design repair", "port buffers", "clock tree", "scan lockups", "tie cells",
-               "other"]
+               "spares", "other"]
 
 # Macro data pins by the macro clock pin that times them; scan pins are timed in shift mode
 MACRO_PIN_CLOCKS = [
@@ -570,6 +573,25 @@ def main():
     lines = cause_rows(cells, stage_names)
     if int(lines[-1][1]) != len(added):
         faults.append(f"causes sum to {lines[-1][1]} cells, {len(added)} were added")
+
+    # Hold every spare to the cell it was placed as, from the first stage that holds it to the last,
+    # since repair must not resize or remove one
+    first = {}
+    for name, design in zip(stage_names, stages):
+        for instance, master_name in design.components.items():
+            if SPARE.match(instance.rsplit("/", 1)[-1]) and instance not in first:
+                first[instance] = (name, master_name)
+    changed = []
+    for instance, (name, master_name) in sorted(first.items()):
+        later = stages[stage_names.index(name):]
+        for stage_name, design in zip(stage_names[stage_names.index(name):], later):
+            if design.components.get(instance) != master_name:
+                changed.append(f"{instance} ({master_name} in {name}.def) is "
+                               f"{design.components.get(instance, 'gone')} in {stage_name}.def")
+                break
+    print(f"repair_census: {baseline.design}: {len(first)} spare cells, {len(first) - len(changed)} kept as placed")
+    if changed:
+        faults.append(f"{len(changed)} spare cells were resized or removed, such as {changed[0]}")
 
     # Print the cells by cause and stage
     header = ["Cause", "Cells", "Area (um2)"] + [STAGE_NAMES.get(name, name) for name in stage_names]

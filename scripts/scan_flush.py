@@ -11,6 +11,30 @@ import netlist
 import simulation
 
 
+SPARE = re.compile(r"(^|/)spare_")
+TIE = re.compile(r"^TIE(LO|HI)")
+
+
+def scan_flop_count(module):
+    """Scan flops of a module, and its spare scan flops apart, whose every input a tie cell holds.
+
+    A spare that an ECO has wired counts as a scan flop, so that it must be on a chain of the report.
+    """
+    tied = {net for cell, _, pins in module.instances if TIE.match(cell)
+            for pin in ("L", "H") for net in pins.get(pin, [])}
+    flops = 0
+    spares = 0
+    for cell, name, pins in module.instances:
+        if not cell.startswith("SDF"):
+            continue
+        inputs = [net for pin, nets in pins.items() if pin != "QN" for net in nets]
+        if SPARE.search(name) and all(net in tied for net in inputs):
+            spares += 1
+        else:
+            flops += 1
+    return flops, spares
+
+
 def read_chains(report):
     """Chains of the stitcher's report: (port index, clock, length)."""
     chains = []
@@ -183,7 +207,7 @@ def main():
         return 1
     ports = {port: (direction, *module.ranges.get(port, (None, None))) for port, direction in module.ports.items()}
     cells = module.cell_counts()
-    scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDF"))
+    scan_flops, spare_flops = scan_flop_count(module)
 
     # Add each copy's chains, on the top's scan ports that the copy's chains reach
     if args.block_netlist:
@@ -203,13 +227,16 @@ def main():
             return 1
         for offset in offsets:
             chains += [(offset + port, clock, length) for port, clock, length in block_chains]
-        scan_flops += copies * sum(count for cell, count in block_cells.items() if cell.startswith("SDF"))
+        block_flops, block_spares = scan_flop_count(block)
+        scan_flops += copies * block_flops
+        spare_flops += copies * block_spares
         for cell, count in block_cells.items():
             cells[cell] = cells.get(cell, 0) + copies * count
         print(f"{name}: {copies} copies of {args.block_top} from {args.block_netlist.name}, "
               f"{len(block_chains)} chains each, on scan ports from {args.block_ports}")
     chained = sum(length for _, _, length in chains)
-    print(f"{name}: {len(chains)} chains, {chained} flops on them, {scan_flops} scan flops in {args.netlist.name}")
+    print(f"{name}: {len(chains)} chains, {chained} flops on them, {scan_flops} scan flops in {args.netlist.name}, "
+          f"{spare_flops} tied spare scan flops apart")
     for port, clock, length in chains:
         print(f"{name}: chain {port} on {clock}, {length} flops")
     if not chains:

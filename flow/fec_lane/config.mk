@@ -42,6 +42,14 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Spare cells, added after global placement: a group at each point of a 7 x 7 grid over the core,
+# named by the unit with most cells there, then each unit brought up to its least number of
+# groups, and two groups of gates alone on the ring node for its counter changes
+export SPARE_GRID = 7 7
+export SPARE_REGIONS = u_precode 1 u_erasure_mark 1 u_fifo 2 u_sequencer 1 u_syndrome 1 u_erasure 1 \
+  u_solver 1 u_errata 1 u_chien_forney 1 u_ring_node 4
+export SPARE_LOGIC_GROUPS = u_ring_node 2
+
 # Clock tree: LVT BUFx12-class cells on M5-like clock wires, skew bounded so that the builder
 # doesn't trade it for slack. Timing is repaired in the hook, after the constraints are read
 # again against the built tree.

@@ -54,6 +54,12 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Spare cells, added after global placement: groups spread over each buffer column, one at each
+# lane's trunk gates, and four on the ring node with two groups of gates alone for its counter
+# changes
+export SPARE_REGIONS = u_buffer0 2 u_buffer1 2 u_buffer2 2 u_buffer3 2 u_trunk 4 u_ring 4
+export SPARE_LOGIC_GROUPS = u_ring 2
+
 # Clock trunk, built ahead of detailed placement so that the other cells are legalized around it
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fec_top/pre_detail_place.tcl
 

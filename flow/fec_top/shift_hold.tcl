@@ -11,16 +11,32 @@ foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
   set_input_delay {*}[dict get $outside $clock] -min 0 [get_ports "scan_in\[$index\]"]
   unset_path_exceptions -to [get_ports "scan_out\[$index\]"]
   unset_output_delay -clock $clock [get_ports "scan_out\[$index\]"]
-  set_output_delay {*}[dict get $outside $clock] -min [expr {$clock eq "clk_ring" ? 25 : 0}] \
-    [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}[dict get $outside $clock] -min 0 [get_ports "scan_out\[$index\]"]
 }
 
-# Pad the clk_ring outputs' hold by 25 ps here only. Their outside reference is the register
-# nearest the clock's mean arrival, and 15 of the top's registers lie within 0.25 ps of it, so
-# sign-off and flat timing can pick one that shares 22 ps less of the launch tree than the one
-# that repair picked. Setup on these ports has 5 ns of budget.
-set_output_delay {*}[at_mean_arrival clk_ring] -min 25 [get_ports ring_out_*]
-
-# The DSP inputs keep their functional minimum of 100 ps. Shift mode reads none of them, and the
-# lane's view checks them only while scan_en is 0, so the shift mode's 0 ps would pad the port
-# strip for no path.
+# Repair the clk_ring outputs' hold against the latest-clocked rising clk_ring register. Their
+# outside reference is the register nearest the clock's mean, which the flow picks from its own
+# latencies and sign-off picks again from the routed ones. The flow took the launching register
+# itself, which removes its whole clock path as common pessimism, while sign-off took a register
+# in another branch and left these ports 11 ps short. Any register near the mean arrives no later
+# than the latest one, so this bounds every choice. Setup on these ports has 5 ns of budget.
+set latest ""
+set latest_time 0
+dict for {corner pins} [::clock_arrival::sinks clk_ring] {
+  dict for {pin time} $pins {
+    if {$latest eq "" || $time > $latest_time} {
+      set latest $pin
+      set latest_time $time
+    }
+  }
+}
+if {$latest ne ""} {
+  set ring_outputs {ring_out_*}
+  foreach {index clock} $::env(SCAN_PORT_DOMAINS) {
+    if {$clock eq "clk_ring"} {
+      lappend ring_outputs "scan_out\[$index\]"
+    }
+  }
+  set_output_delay -clock clk_ring -reference_pin $latest -min 0 [get_ports $ring_outputs]
+  puts "Repair: clk_ring outputs held against [get_full_name $latest]"
+}
