@@ -554,3 +554,6 @@ handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef
 
 # Unit testbenches, each with the broken copies that it must fail on
 include tests/unit/unit.mk
+
+# Clear-on-read ECO: patched sources and their synthesis, then the metal-only change of each level
+include eco/eco.mk

@@ -452,7 +452,8 @@ each other with no gap, and idle bytes may sit between them.
 
 Writes to read-only registers are ignored, and registers that are not listed
 read 0. Bits that are not listed read 0 and ignore writes. The served frame
-returns with done = 1 in all cases.
+returns with done = 1 in all cases. A register whose access is "counter" is
+read and cleared as `Counters and crossings`_ describes.
 
 Lane registers (hop 0 to 3)
 ---------------------------
@@ -468,7 +469,7 @@ Lane registers (hop 0 to 3)
    * - 0
      - CONTROL
      - read, write
-     - [3:0] erase_limit, reset 14. [4] precode_bypass, reset 0.
+     - erase_limit, precode_bypass and clear_on_read, as in the table below
    * - 1
      - CODEWORDS
      - counter
@@ -498,6 +499,42 @@ Lane registers (hop 0 to 3)
      -
      - Reads 0
 
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - CONTROL bits
+     - Field
+     - Reset
+     - From release
+     - Meaning
+   * - [3:0]
+     - erase_limit
+     - 14
+     - 1.0
+     - Largest number of erasures marked in one codeword, 0 to 15
+   * - [4]
+     - precode_bypass
+     - 0
+     - 1.0
+     - 1 takes the PAM4 levels as received, without undoing the precoding
+   * - [5]
+     - clear_on_read
+     - 0
+     - 1.2
+     - 1 makes every served read of registers 1 to 5 clear the counter that
+       it returns
+   * - [15:6]
+     -
+     -
+     -
+     - Read 0
+
+The lane applies erase_limit and precode_bypass from the next marker that it
+accepts (see `Counters and crossings`_ for the copy in ``clk_rx``).
+clear_on_read acts in the ring node and applies to every read served after
+byte 2 of the write has passed.
+
 Top registers (hop 4)
 ---------------------
 
@@ -512,8 +549,7 @@ Top registers (hop 4)
    * - 0
      - CONTROL
      - read, write
-     - [0] low_power, reset 0. [1] enable, reset 1, drives ``rx_enable``
-       of all lanes.
+     - low_power, enable and clear_on_read, as in the table below
    * - 1 to 4
      - OVERFLOW0 to OVERFLOW3
      - counter
@@ -530,16 +566,110 @@ Top registers (hop 4)
      -
      - Read 0
 
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - CONTROL bits
+     - Field
+     - Reset
+     - From release
+     - Meaning
+   * - [0]
+     - low_power
+     - 0
+     - 1.0
+     - 1 requests the low-power state for all lanes
+   * - [1]
+     - enable
+     - 1
+     - 1.0
+     - Drives ``rx_enable`` of all lanes
+   * - [2]
+     - clear_on_read
+     - 0
+     - 1.2
+     - 1 makes every served read of registers 1 to 4 clear the OVERFLOW
+       count that it returns
+   * - [15:3]
+     -
+     -
+     -
+     - Read 0
+
 Counters and crossings
 ----------------------
 
-A counter is 16 bits wide and wraps. A write of any value clears it. Each
-counter counts events in its source clock and is read through a Gray-coded
-crossing into ``clk_ring``, so a read returns the count as it was 1 to 2
-``clk_ring`` cycles earlier. The lane counters count on the lane's
-``clk_core``. OVERFLOWn counts on the SRAM region clock of lane N's buffer,
-beside the buffer, and only its Gray-coded count runs to the top node. A
-counter whose source domain is in reset reads 0.
+A counter is 16 bits wide and wraps. Each counter counts events in its source
+clock and is read through a Gray-coded crossing into ``clk_ring``, so a read
+returns the count as it was 1 to 2 ``clk_ring`` cycles earlier. The lane
+counters count on the lane's ``clk_core``. OVERFLOWn counts on the SRAM region
+clock of lane N's buffer, beside the buffer, and only its Gray-coded count runs
+to the top node.
+
+A read returns the events counted since the last clear. A write of any value
+clears the counter when byte 2 of the frame passes the node. From release 1.2
+a read can clear it too. When you set clear_on_read in a node's CONTROL, every
+read of one of that node's counters that the node serves returns the count
+and clears it. The value and the clear are taken at the same ``clk_ring`` edge,
+as the command byte passes, from the same synchronized count. Each event is
+therefore returned by exactly one read, and the sum of successive reads is the
+number of events. A read followed by a clearing write loses the events that
+arrive between the two, so use clear_on_read where every event must be
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 42 14
+
+   * - Access
+     - clear_on_read
+     - Outcome
+     - From release
+   * - Read of a counter
+     - 0
+     - Returns the count since the last clear and clears nothing
+     - 1.0
+   * - Read of a counter
+     - 1
+     - Returns the count since the last clear and clears the counter at the
+       edge that takes the value
+     - 1.2
+   * - Write of a counter
+     - 0 or 1
+     - Clears the counter when byte 2 passes. The data is ignored.
+     - 1.0
+   * - Read of CONTROL, STATUS or a register that is not listed
+     - 0 or 1
+     - Clears nothing
+     - 1.0
+   * - Read of a counter while its source is in reset
+     - 0 or 1
+     - Returns 0
+     - 1.2
+
+The clear of a read is taken with the command byte, so a read frame that does
+not return whole loses the count that it took. This happens when a new frame
+bit reaches the node before byte 2 of the read has left it, for a lone
+command byte, and for a frame that you send again because the first copy did
+not come back. The next read returns only the events that came after the
+lost read. With clear_on_read set, send every read frame whole and keep the
+ring out of reset while it runs. With clear_on_read at 0 a cut read loses
+nothing.
+
+A counter read returns 0 while the synchronized reset of the counter's source
+is asserted at the edge that takes the value. For the lane counters and for
+OVERFLOWn that reset comes from ``rst_core_n``. This holds with clear_on_read
+at 0 as well, and it is the one change of release 1.1's behaviour at that
+setting. In release 1.1 such a read returned the count from before the reset,
+or, in the one cycle after the synchronized count had fallen to 0 and before
+the base was cleared, 2^16 minus the base (for example 25,536 after a clear
+had left the base at 40,000). Apart from this, a node with clear_on_read at 0
+behaves as in release 1.1, cycle for cycle.
+
+Counts restart from 0 at every reset of their source and at every ring reset.
+A ring reset also returns clear_on_read to 0, so you must set it again after
+``rst_ring_n``.
 
 The lane registers each codeword's results one core cycle after
 ``pattern_last``, and CODEWORDS and UNCORRECTABLE count in that cycle.
@@ -560,7 +690,8 @@ when it sees the request and acknowledges it. A write made while an earlier
 value is still unacknowledged (for example while ``clk_rx`` is stopped) is
 held and sent as soon as the acknowledge returns, so the last value written
 always reaches ``clk_rx``. A value written in between can be skipped. The
-lane applies the copy at the next marker it accepts. ``rst_ring_n`` is also
+lane applies the copy at the next marker it accepts. clear_on_read is not
+copied, because only the ring node uses it. ``rst_ring_n`` is also
 synchronized into ``clk_rx``, where it returns the copy to its reset value
 together with the ring register. After a ring reset the node offers the reset
 value once more, so the copy ends at the reset value even when a reset
@@ -631,12 +762,32 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - A ring write clears a counter in the ``clk_ring`` cycle in which the
-       counter's synchronized value changes
+   * - A counter is cleared, by a write or by a read with clear_on_read = 1,
+       in the ``clk_ring`` cycle in which an event reaches its synchronized
+       value
      - The clear removes all events that are already synchronized into
-       ``clk_ring`` in that cycle. Events still in the crossing, from the last
-       1 to 2 ``clk_ring`` cycles, count after the clear. No event is lost or
-       counted twice.
+       ``clk_ring`` in that cycle, and a read that clears returns exactly
+       those. Events still in the crossing, from the last 1 to 2 ``clk_ring``
+       cycles, count after the clear. No event is lost or counted twice.
+   * - Two reads of the same counter with clear_on_read = 1, in frames back
+       to back (from release 1.2)
+     - The second read returns only the events synchronized after the edge
+       that took the first read's value. The two values add up to the count
+       since the clear before them.
+   * - A read with clear_on_read = 1 cut short after its command byte, a lone
+       command byte, or a read frame sent again (from release 1.2)
+     - The count that the first command took is lost. The next read returns
+       only later events. See `Counters and crossings`_.
+   * - A CONTROL write that changes clear_on_read, and a read of a counter of
+       the same node
+     - The new value applies from byte 2 of the write. Frames are served in
+       ring order, so a read in the next frame follows it.
+   * - A counter read while the source reset is asserted, or in the first
+       cycle after it ends
+     - While the synchronized reset is asserted at the edge that takes the
+       value, the read returns 0, whatever clear_on_read holds (from release
+       1.2). The counter restarts from 0, and a read after the reset ends
+       returns the events synchronized since then.
    * - A read and a write of the same SRAM row in one cycle
      - The read returns the old contents (read before write), and the new
        word is stored. Such a write hits a codeword that is still being read,
@@ -696,6 +847,9 @@ Requests that meet
    * - ``rst_ring_n`` while the low-power state is set
      - CONTROL.low_power returns to 0 and all lanes wake. Each lane accepts
        the first marker after it has seen one word.
+   * - ``rst_ring_n`` while clear_on_read = 1
+     - clear_on_read returns to 0 in every node and all counters restart
+       from 0. Reads clear nothing until you set the bit again.
    * - A frame addressed past the last node (hop 5 to 7)
      - No node serves it. It returns on ``ring_out`` with done = 0 and hop
        reduced by 5.

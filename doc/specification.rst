@@ -1132,6 +1132,67 @@ edge, and neither edge of ``clk_ring`` does, so the lane delays each ring
 and ring-chain scan input by about 300 ps behind its pin and each such
 output ahead of it. The top node's ``ring_out_*`` is padded the same way.
 
+Counters and crossings
+----------------------
+
+Every counter of the ring (the five of each lane node and the top's four
+OVERFLOW counts) is a ``gray_event_counter``. It counts in its source clock,
+and its Gray-coded count enters ``clk_ring`` through a ``sync_2ff_fall``, so
+the synchronized count changes on falling edges. The ``clk_ring`` side holds a
+base register. A read takes the synchronized count minus the base's falling
+copy, and a clear moves the base to the synchronized count.
+
+From release 1.2 a read also clears when clear_on_read is set in the node's
+CONTROL (bit 5 in a lane, bit 2 in the top). The read's clear is applied at
+the edge at which the node takes the value. At that edge the value is the
+synchronized count minus the base, and the base moves to that same count, so
+every event is returned by exactly one read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``clk_ring`` rising edge
+     - Lane node
+     - Top node
+   * - Read value taken, and the clear of a read with clear_on_read = 1
+     - The edge at which ``ring_in_frame`` and the command byte are sampled
+     - The edge after the falling-edge stage has taken the command byte
+   * - Clear of a write, and CONTROL written
+     - The edge at which byte 2 is sampled
+     - The edge after the falling-edge stage has taken byte 2
+
+The new logic keeps the two-phase rule. ``control_clear_on_read`` is a
+rising-edge register with its copy ``control_clear_on_read_fall``, like the
+other CONTROL bits. The clear of a read (``dst_clear``) is formed in a lane
+from the ring input ports and that copy, and in the top from the falling-edge
+byte stage and that copy.
+
+A clear at byte 2, with the base set to the count that the value came from,
+would let a read frame cut short clear nothing. It needs a 16-bit capture
+register in both phases, a five-way select of the synchronized counts and a
+third input on each of the 80 base bits, about 180 cells at one ring node. The
+change is made in the metal layers on spare cells, and that is more than the
+spares of a lane's ring node region. The clear is therefore taken with the
+command byte, and a read frame cut short after it loses the count that it
+took, as "Shiprock-FEC interface" states in its section "Counters and
+crossings".
+
+A counter read returns 0 while the synchronized reset of its source is
+asserted at the edge that takes the value. That reset is ``core_in_ring_rst_n``
+in a lane and ``core_rst_in_ring_n`` in the top, each the falling-edge output
+of a ``reset_sync_fall`` of ``rst_core_n``, so the read multiplexer still
+reads only falling-edge registers. When the source enters reset, the
+synchronized count can fall to 0 one falling edge before the base's falling
+copy is cleared. In release 1.1 a read served at the rising edge in between
+returned 2^16 minus the base, for example 25,536 after a clear had left the
+base at 40,000, and a read served before the count fell returned the count
+from before the reset. The synchronized reset falls no later than the
+synchronized count, so from release 1.2 every read served while it is
+asserted returns 0. This applies with clear_on_read at 0 too, and it is the
+one change of release 1.1's behaviour at that setting. Otherwise a node with
+the bit at 0 behaves as in release 1.1, cycle for cycle.
+
 Floorplan
 =========
 
