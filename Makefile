@@ -557,3 +557,4 @@ include tests/unit/unit.mk
 
 # Clear-on-read ECO: patched sources and their synthesis, then the metal-only change of each level
 include eco/eco.mk
+include eco/layout.mk
