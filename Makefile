@@ -245,6 +245,11 @@ early-top: synth-top
 function-bench:
 	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j 10 --out $(CI_DIR)/bench
 
+# The clear-on-read ECO's configurations on its patched sources: lock, design and testbench
+eco-bench: eco-sources
+	signoff run signoff/fec_top_eco.toml --only lock,design,bench -j 2 --out $(CI_DIR)/eco_bench_top
+	signoff run signoff/fec_lane_eco.toml --only lock,design,bench -j 2 --out $(CI_DIR)/eco_bench_lane
+
 function-coverage:
 	signoff run signoff/fec_top.toml --only coverage -j 2 --out $(CI_DIR)/coverage
 
@@ -253,15 +258,15 @@ function-check: function-bench function-coverage
 model-check:
 	$(PYTHON) model/check_model.py
 
-# The README's test command. The two functional runs (12 cores together) and the layout's steps
-# (8 threads, one step at a time, about 8 minutes) go side by side.
+# The README's test command. The two functional runs (12 cores together), the layout's steps
+# (8 threads, one step at a time, about 8 minutes) and the ECO's two testbench runs go side by side.
 ci:
-	$(MAKE) -j 4 model-check function-bench function-coverage ci-layout
+	$(MAKE) -j 5 model-check function-bench function-coverage ci-layout eco-bench
 
 ci-layout:
 	$(MAKE) -j 1 ci-flow equiv-lane early-lane early-top check-floorplan own-checks
 
-.PHONY: equiv-lane early-lane early-top function-bench function-coverage function-check model-check \
+.PHONY: equiv-lane early-lane early-top function-bench function-coverage function-check model-check eco-bench \
   ci ci-layout
 
 # Own checks: reset from unknown state, scan flush, gated-flop share and threshold-voltage mix
