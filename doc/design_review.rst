@@ -5,9 +5,12 @@ Shiprock-FEC design review
 The plan was reviewed twice against the requirements. Each finding below was
 shown with a failing case, and "Shiprock-FEC specification" carries the fix.
 R1 to R10 come from the first review, R11 to R14 from the second, R15 to R18 from a
-review of the port strip under the lanes, and R19 to R23 from a review of the two-phase
+review of the port strip under the lanes, R19 to R23 from a review of the two-phase
 register ring and the mode-aware timing views (see "Shiprock-FEC specification", sections
-"Register ring timing" and "Port budgets").
+"Register ring timing" and "Port budgets"), and R24 to R31 from the review of release 1.2's
+spare cells and its clear-on-read change (sections "Spare cells" and "Counters and
+crossings"). The ``+clear_on_read`` runs named there are the release 1.2 testbench's, which
+the ECO's patches add to six of the twelve runs.
 
 The last column names what covers each case. Bench runs are the runs of the
 top-level testbench, selected by name: ``workload``, ``idle``,
@@ -276,4 +279,81 @@ routed layouts (``make clock-check``, ``gating-final`` and ``power-ratio``).
      - The node offers CONTROL to ``clk_rx`` again after every ring reset (commit
        ``f75097a``).
      - ``lane_ring_node_diff_tb``, which found it; on the fixed node the same sweep and
-       36 seeds pass. Run by hand, not in CI.
+       36 seeds pass. ``make unit-tests``, which ``make signoff`` runs, not CI.
+   * - R24
+     - A read frame cut short with ``clear_on_read`` at 1. A read of CORRECTED at 200
+       is taken at the command byte. If the clear moves the base on that edge and a new
+       frame bit follows, the frame is abandoned and the 200 events are lost. The same
+       holds for a lone command byte and for a frame that the host sends again.
+     - medium
+     - The clear stays at the command byte, where the value and the new base come from
+       one synchronized count. Taking it at byte 2 from the count that the value came
+       from needs a 16-bit capture register in both phases, a five-way select of the
+       synchronized counts and a third input on each of the 80 base bits, about 180
+       cells at one node. The interface states that a cut read loses its count.
+     - ``ring +clear_on_read=frames``: each cut read is followed by a read that must
+       return exactly 0, and a cut read with the bit at 0 must lose nothing.
+   * - R25
+     - A read just after a source reset. After a clear leaves the base at 40,000,
+       ``rst_core_n`` falls. The synchronized count reads 0 from a falling edge, the base's
+       falling copy clears half a period later, and a read served in between returns
+       25,536 (65,492 in the planted fault's run).
+     - medium
+     - A counter read returns 0 while its source's synchronized reset is asserted, at
+       both nodes and with the bit at 0 too. This is the one change of release 1.1's
+       behaviour with the bit at 0, and the documents say so.
+     - ``reset_core +clear_on_read=reset_reads``, a read in every half cycle from three
+       cycles before the fall to three after, at both nodes; the planted fault
+       ``lane_reset_rule_missing`` fails it.
+   * - R26
+     - Spare flops and scan. A plain spare flop used for the CONTROL bit would be an
+       unscanned functional flop, and a scan flop spare fails the floorplan check's count
+       of scan flops on no chain.
+     - medium
+     - The rising-edge spares are scan flops with SE, SI, D and CLK tied, left out of the
+       count by name while unused. The ECO stitches the one it uses into its ``clk_ring``
+       chain by wire, with the falling-edge copy behind an inverter as the base's copies
+       are, so the chain's polarity still follows its length, and writes the chain report
+       again.
+     - Floorplan check; scan flush of the ECO's netlists; equivalence of the ECO's
+       netlists with ``scan_en`` at 0.
+   * - R27
+     - The base testbench's ring run writes ``0xFFE0`` to each lane's CONTROL. With the
+       change that sets ``clear_on_read``, so the twelve runs no longer keep the bit at 0,
+       and CONTROL reads ``0x0020`` where the run expects 0.
+     - low
+     - The ECO's testbench writes ``0xFFC0`` there and models the new bits.
+     - ``ring`` on the ECO's RTL and netlists.
+   * - R28
+     - The top's OVERFLOW counters count no event in traffic within the specification, so
+       the testbench reads them only as 0 and cannot show the top's clear on read, its
+       late clear or its reset rule.
+     - medium
+     - None in the testbench. Open.
+     - Equivalence of the top's ECO netlist with the patched RTL resynthesized. No
+       testbench run or planted fault covers it.
+   * - R29
+     - A read and an event in the same ``clk_ring`` cycle. If the value and the new base
+       came from different synchronized counts, an event would be returned twice or not
+       at all.
+     - medium
+     - Both come from the count at the edge that takes the value.
+     - ``uncorrectable +clear_on_read=same_cycle``; the planted fault ``lane_clear_late``
+       (the clear one edge after the value) fails it.
+   * - R30
+     - The spares moved the top's trees. The latest ``clk_core`` sinks, lane buffer 3's
+       SRAM clock pins, came to 356.6 ps at SS against the 350 ps cap, because the
+       branches are matched by their means and each SRAM pair hangs 13 to 27 ps after its
+       region's mean.
+     - high
+     - The regions' latency aim falls from 335 to 320 ps.
+     - Clock check: 299.9 to 342.5 ps on the base with spares.
+   * - R31
+     - With the spares the top's ``clk_ring`` outputs (``ring_out_*``, ``scan_out[32]``)
+       missed hold by up to 11 ps at FF in sign-off. Repair held them against the launching
+       register itself, whose whole clock path then counts as common, while sign-off's
+       reference register sits in another branch.
+     - high
+     - Repair holds these ports against the latest rising ``clk_ring`` register, which
+       arrives no earlier than any register near the mean.
+     - Top sign-off slack; flat timing.
