@@ -309,6 +309,71 @@ catches that fault.
 In a clone without tags, on two jobs, all 21 runs passed on the RTL in 16 s, and all 33
 runs on the broken copies failed in 23 s. CI does not run the unit testbenches.
 
+Release 1.2: clear on read
+==========================
+
+Release 1.2 adds the counters' clear on read as a metal-only ECO, so its RTL and testbench
+changes stand as patches in eco/ that ``make eco-sources`` applies to a copy of rtl/, tb/
+and tests/cases/ under build/eco/src. The release 1.2 configurations
+(signoff/fec_top_eco.toml and signoff/fec_lane_eco.toml) run the patched testbench on the
+patched RTL and on the ECO's netlists. The sign-off command's design check allows twelve
+runs, so the new checks ride on six of them through a second plusarg,
+``+clear_on_read=NAME``. Each such run does its release 1.1 part first with the bit at 0,
+then the new part. The other six runs keep the bit at 0 throughout, and the ring run writes
+``0xFFC0`` where release 1.1's wrote ``0xFFE0``, since bit 5 of a lane's CONTROL is now
+``clear_on_read``.
+
+Every counter read in the new parts is checked as it returns. The read, added to the
+earlier clearing reads since the counter last restarted, must lie between the events that
+the testbench saw at the MAC outputs, allowing one to two ``clk_ring`` cycles for the
+crossing. At the end of each part every counter is read once to take the rest, when the sums
+must equal the testbench's counts exactly, and once more to read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - What it checks
+   * - ``handoff +clear_on_read=sums``
+     - Sums of all 24 counters at 2e + E = 15, with codewords beyond the limit and cut by
+       an early marker so that DROPPED and UNCORRECTABLE count. Back-to-back reads for
+       about 1 µs, then reads with idle gaps of 0 to 6 bytes.
+   * - ``uncorrectable +clear_on_read=same_cycle``
+     - Reads of lane 0's ERASED and CODEWORDS while codewords arrive, each half a ring
+       cycle later against the reads, so that reads meet events in the same cycle. The run
+       fails unless some read caught a codeword's erasures part-way.
+   * - ``erase_limit +clear_on_read=toggle``
+     - The bit set, cleared and set again in mid-traffic, with reads right behind each
+       write.
+   * - ``reset_rx +clear_on_read=resets``
+     - With the bit at 1, each ``rst_rxN_n`` alone, then ``rst_core_n``, then
+       ``rst_ring_n``, with a read in the first ring cycle after each ends. The sums restart
+       at each reset. After the ring reset CONTROL must read its reset value and the bit is
+       written again.
+   * - ``reset_core +clear_on_read=reset_reads``
+     - Twelve ``rst_core_n`` pulses, each half a ring cycle later against alternating lane
+       and top reads, so that both nodes serve a read in every half cycle from three cycles
+       before the fall to three after. Reads must be 0 from the synchronized assertion to
+       the release, and a valid count before it.
+   * - ``ring +clear_on_read=frames``
+     - CONTROL read back with every bit written. Cut reads with the bit at 1: a new frame
+       bit after the command byte, one in place of byte 2, lone command bytes, and a cut
+       frame sent again. The next read of each must be exactly 0. A cut read with the bit
+       at 0 must lose nothing.
+
+Seven faults of the new logic are planted by the sign-off command's fault check, each a
+patch of the patched copy (eco/faults/), and each must fail the run named in its
+``[[fault]]`` entry: the lane's clear ignored on read, its clear one edge after the value,
+the CONTROL bit without reset at each node, the read-back bit missing at each node, and
+the lane's reset rule missing. The top's OVERFLOW counters count no event in traffic within
+the specification, so these runs read them only as 0 and do not show the top's clear on
+read or its reset rule. Equivalence of the top's ECO netlist with the patched RTL covers
+the netlist, not the behaviour (design review R28).
+
+CI runs both release 1.2 configurations with ``--only lock,design,bench``
+(``make eco-bench``).
+
 Own checks
 ==========
 
@@ -320,7 +385,14 @@ with ``make layout-checks`` once both levels have a sign-off run: the scan flush
 routed netlists, the gated share and SLVT share again, flat timing, the clock targets
 and the idle-power ratio. Their figures are
 in the README with the run that gave them. Each was seen to fail on a broken input, as
-noted below.
+noted below. How each check tells the spare cells apart is given in "Shiprock-FEC
+specification", section "Spare cells".
+
+The ECO's layouts get the same checks from their own sign-off runs and netlists:
+``make flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco
+scan-flush-top-eco gating-eco vt-mix-eco``. The scan flush there reads the chain report
+that the ECO writes, in which the lane's ``clk_ring`` chain 3 and the top's chain 32 each
+have one flop more.
 
 Scan flush
 ----------
