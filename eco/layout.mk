@@ -115,5 +115,27 @@ gating-eco: $(TOP_ECO_RESULTS)/6_final.gds $(LANE_ECO_VIEWS)/fec_lane.lef
 vt-mix-eco: $(TOP_ECO_RESULTS)/6_final.gds $(LANE_ECO_VIEWS)/fec_lane.lef
 	$(PYTHON) scripts/check_vt_mix.py --lane $(LANE_ECO_VIEWS)/6_final.v --top $(TOP_ECO_RESULTS)/6_final.v
 
-.PHONY: signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
+# Floorplan check on the routed ECO layouts, with the spares that the ECO took into use
+check-floorplan-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --level fec_lane --config $(LANE_CONFIG) --floorplan $(LANE_RESULTS)/2_floorplan.def \
+	  --placed $(LANE_ECO_RESULTS)/6_final.def --eco-changes $(LANE_ECO_REPORTS)/eco_changes.txt $(CELL_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --level fec_top --config $(TOP_CONFIG) --floorplan $(TOP_RESULTS)/2_floorplan.def \
+	  --placed $(TOP_ECO_RESULTS)/6_final.def --eco-changes $(TOP_ECO_REPORTS)/eco_changes.txt \
+	  --blockages $(TOP_RESULTS)/3_3_place_gp.def $(CELL_LEFS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef $(LANE_ECO_VIEWS)/fec_lane.lef
+
+# Repair census with the ECO's final layout as the last stage: the ECO adds no cell of any cause
+repair-census-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_CHECKS_DIR)/census
+	$(PYTHON) scripts/repair_census.py $(addprefix $(LANE_RESULTS)/,2_floorplan.def 3_3_place_gp.def 4_cts.def \
+	  5_route.def) $(LANE_ECO_RESULTS)/6_final.def --lef $(CELL_LEF_FILES) --rst $(ECO_CHECKS_DIR)/census/fec_lane.rst \
+	  --cells $(ECO_CHECKS_DIR)/census/fec_lane_cells.json
+	$(PYTHON) scripts/repair_census.py $(addprefix $(TOP_RESULTS)/,2_floorplan.def 3_3_place_gp.def 3_place.def \
+	  4_cts.def 5_route.def) $(TOP_ECO_RESULTS)/6_final.def --lef $(CELL_LEF_FILES) --rst $(ECO_CHECKS_DIR)/census/fec_top.rst \
+	  --cells $(ECO_CHECKS_DIR)/census/fec_top_cells.json
+
+eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco flat-timing-eco clock-check-eco \
+  power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco
+
+.PHONY: check-floorplan-eco repair-census-eco eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
   scan-flush-top-eco gating-eco vt-mix-eco

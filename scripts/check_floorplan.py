@@ -268,7 +268,7 @@ def clock_root(placed, pin_net, drivers, component, depth=0):
     return None
 
 
-def check_chains(placed, faults):
+def check_chains(placed, faults, used=frozenset()):
     pin_net = {}
     drivers = {}
     for net, connections in placed.nets.items():
@@ -279,13 +279,31 @@ def check_chains(placed, faults):
     scan_flops = {name for name, c in placed.components.items() if c["master"].startswith("SDFH")}
     falling = {name for name, c in placed.components.items() if c["master"].startswith("DFFLQN")}
 
-    def passes(net):
-        """Nets that a falling-edge hop flop fed from this net drives, straight or behind a buffer."""
-        sources = [net] + [pin_net[(c, "Y")] for c, pin in placed.nets[net]
-                           if pin == "A" and (c, "Y") in pin_net
-                           and re.match(r"(INV|BUF)", placed.components[c]["master"])]
-        return [(c, pin_net[(c, "QN")]) for source in sources for c, pin in placed.nets[source]
-                if pin == "D" and c in falling and (c, "QN") in pin_net]
+    def advance(net, hop_allowed):
+        """The next scan flop or scan output from a net, through buffers, inverters, hold cells and,
+        once a chain has begun, a falling-edge hop flop."""
+        frontier = [(net, None)]
+        seen = set()
+        for _ in range(24):
+            following = []
+            for current, hop in frontier:
+                if current in seen or current not in placed.nets:
+                    continue
+                seen.add(current)
+                connections = placed.nets[current]
+                if any(c == "PIN" and pin.startswith("scan_out") for c, pin in connections):
+                    return "end", None, hop
+                flops = [c for c, pin in connections if pin == "SI" and c in scan_flops and c not in on_chain]
+                if flops:
+                    return "flop", flops[0], hop
+                for c, pin in connections:
+                    master = placed.components.get(c, {}).get("master", "")
+                    if pin == "A" and re.match(r"(INV|BUF|HB)", master) and (c, "Y") in pin_net:
+                        following.append((pin_net[(c, "Y")], hop))
+                    elif hop_allowed and hop is None and pin == "D" and c in falling and (c, "QN") in pin_net:
+                        following.append((pin_net[(c, "QN")], c))
+            frontier = following
+        return None, None, None
 
     on_chain = set()
     chains = 0
@@ -293,23 +311,19 @@ def check_chains(placed, faults):
         net = pin_net.get(("PIN", port))
         members = []
         hops = []
+        ends = []
         while net is not None:
-            following = [c for c, pin in placed.nets[net] if pin == "SI" and c in scan_flops and c not in on_chain]
-            ends = [pin for c, pin in placed.nets[net] if c == "PIN" and pin.startswith("scan_out")]
-            if ends:
+            kind, flop, hop = advance(net, bool(members))
+            if kind == "end":
+                ends.append(net)
                 break
-            if not following and members:
-                for hop, hop_net in passes(net):
-                    following = [c for c, pin in placed.nets[hop_net]
-                                 if pin == "SI" and c in scan_flops and c not in on_chain]
-                    if following:
-                        hops.append(hop)
-                        break
-            if not following:
+            if kind != "flop":
                 break
-            members.append(following[0])
-            on_chain.add(following[0])
-            net = pin_net.get((following[0], "QN"))
+            if hop is not None:
+                hops.append(hop)
+            members.append(flop)
+            on_chain.add(flop)
+            net = pin_net.get((flop, "QN"))
         if not members:
             continue
         chains += 1
@@ -327,10 +341,12 @@ def check_chains(placed, faults):
         for member in members:
             if SYNCHRONIZER.search(member):
                 faults.append(f"synchronizer flop {member} is on a chain")
-    # Spare scan flops stay off the chains until an ECO takes them into use
-    spares = {name for name in scan_flops if SPARE.match(name)}
+    # Spare scan flops stay off the chains until an ECO takes them into use, and then join one
+    spares = {name for name in scan_flops if SPARE.match(name) and name not in used}
     for name in sorted(spares & on_chain):
         faults.append(f"spare flop {name} is on a chain")
+    for name in sorted(used & scan_flops - on_chain):
+        faults.append(f"spare scan flop {name}, which the ECO uses, is on no chain")
     left = scan_flops - on_chain - spares
     if left:
         faults.append(f"{len(left)} scan flops on no chain, such as {sorted(left)[0]}")
@@ -340,7 +356,7 @@ def check_chains(placed, faults):
           f"{len(spares)} spare scan flops apart")
 
 
-def check_spares(config, placed, sizes, faults):
+def check_spares(config, placed, sizes, faults, used=frozenset()):
     """Spare cells by the name rule: groups in every planned region, inputs tied low, outputs open."""
     pins = {}
     for net, connections in placed.nets.items():
@@ -365,6 +381,8 @@ def check_spares(config, placed, sizes, faults):
         width, height, _ = sizes.get(component["master"], (0.0, 0.0, ""))
         area[(region, kind)] = area.get((region, kind), 0.0) + width * height
         for pin, net in pins.get(name, []):
+            if name in used:
+                continue
             if kind == "tie":
                 loads = len(placed.nets[net]) - 1
                 if loads > MAX_TIE_LOADS:
@@ -433,6 +451,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan step")
     parser.add_argument("--placed", required=True, help="DEF after global placement")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the cells and macros")
+    parser.add_argument("--eco-changes", help="the ECO's record of the spares that it uses, for an ECO's layout")
+    parser.add_argument("--blockages", help="DEF whose placement and routing blockages stand for the checked one's, "
+                        "for a routed layout whose reservations the trunk has since filled")
     args = parser.parse_args()
     faults = []
 
@@ -442,9 +463,30 @@ def main():
             print(f"check_floorplan: missing {path}")
             print("FLOORPLAN CHECK FAIL")
             return 1
+    used = set()
+    if args.eco_changes:
+        if not pathlib.Path(args.eco_changes).is_file():
+            print(f"check_floorplan: missing {args.eco_changes}")
+            print("FLOORPLAN CHECK FAIL")
+            return 1
+        for line in pathlib.Path(args.eco_changes).read_text().splitlines():
+            fields = line.split()
+            if fields[:1] == ["spare"]:
+                if len(fields) != 5:
+                    print(f"check_floorplan: cannot read the ECO record's line: {line}")
+                    print("FLOORPLAN CHECK FAIL")
+                    return 1
+                used.add(fields[2])
+        print(f"check_floorplan: {len(used)} spares used by the ECO")
     sizes = read_lef_sizes(args.lef)
     floorplan = Def(args.floorplan)
     placed = Def(args.placed)
+    if args.blockages:
+        if not pathlib.Path(args.blockages).is_file():
+            print(f"check_floorplan: missing {args.blockages}")
+            print("FLOORPLAN CHECK FAIL")
+            return 1
+        placed.blockages = Def(args.blockages).blockages
 
     check_utilization(args.level, floorplan, sizes, faults)
     check_pins(args.level, placed, faults)
@@ -452,8 +494,8 @@ def main():
         lanes = check_top_macros(placed, sizes, faults)
         if len(lanes) == 4:
             check_keep_outs(placed, lanes, sizes, faults)
-    check_chains(placed, faults)
-    check_spares(args.config, placed, sizes, faults)
+    check_chains(placed, faults, used)
+    check_spares(args.config, placed, sizes, faults, used)
     check_layers(args.level, args.config, placed, faults)
 
     for fault in faults:
