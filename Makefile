@@ -468,12 +468,20 @@ repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
   power-ratio
 
-signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan unit-tests
+signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan unit-tests eco-signoff
+
+# The ECO's sign-off of both levels and its own checks, after the base's
+eco-signoff: signoff-lane signoff-top
+	$(MAKE) signoff-lane-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) -k eco-layout-checks
 
 # Release: the sign-off command's release bars on both routed levels, after make signoff. The runs
 # go side by side, since the top's reads the lane's sign-off run, not its release run. A release
 # compares its figures with runs/signoff.csv, which a run of its own must write (make record).
-release:
+release: release-base release-eco
+
+release-base:
 	signoff run signoff/fec_lane.toml --release -j 5 --out $(SIGNOFF_RUNS)/fec_lane_release \
 	  > $(SIGNOFF_RUNS)/fec_lane_release.log 2>&1 & lane=$$!; \
 	signoff run signoff/fec_top.toml --release -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_release \
@@ -482,12 +490,24 @@ release:
 	tail -n 1 $(SIGNOFF_RUNS)/fec_lane_release.log $(SIGNOFF_RUNS)/fec_top_release.log; \
 	test $$lane -eq 0 && test $$top -eq 0
 
-# Record: write both levels' sign-off figures to runs/signoff.csv, one level after the other
+# The ECO's release runs, the same way
+release-eco:
+	signoff run signoff/fec_lane_eco.toml --release -j 5 --out $(SIGNOFF_RUNS)/fec_lane_eco_release \
+	  > $(SIGNOFF_RUNS)/fec_lane_eco_release.log 2>&1 & lane=$$!; \
+	signoff run signoff/fec_top_eco.toml --release -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_eco_release \
+	  > $(SIGNOFF_RUNS)/fec_top_eco_release.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; \
+	tail -n 1 $(SIGNOFF_RUNS)/fec_lane_eco_release.log $(SIGNOFF_RUNS)/fec_top_eco_release.log; \
+	test $$lane -eq 0 && test $$top -eq 0
+
+# Record: write every configuration's sign-off figures to runs/signoff.csv, one after the other
 record:
 	signoff run signoff/fec_lane.toml --record -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_record
 	signoff run signoff/fec_top.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_record
+	signoff run signoff/fec_lane_eco.toml --record -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_eco_record
+	signoff run signoff/fec_top_eco.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_eco_record
 
-.PHONY: repair-census signoff-lane signoff-top release record flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+.PHONY: repair-census signoff-lane signoff-top release release-base release-eco record eco-signoff flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
 # Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
 # lanes and SRAMs by their views of that corner

@@ -139,3 +139,53 @@ eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco 
 
 .PHONY: check-floorplan-eco repair-census-eco eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
   scan-flush-top-eco gating-eco vt-mix-eco
+
+# Views of the top after the ECO, with the lane ECO's views, one corner a session
+TOP_ECO_VIEWS := $(TOP_DIR)/eco_views
+
+$(TOP_DIR)/eco_views.stamp: $(TOP_ECO_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SDC) $(PROJECT_DIR)/flow/views.tcl $(TOP_ECO_VIEW_FILES) \
+	  $(LANE_ECO_VIEWS)/fec_lane_typ.lib $(LANE_VIEW_GENERATOR) --text "$(SETTINGS) $(TOP_FUNCTIONAL_INPUTS)"
+
+$(TOP_ECO_VIEWS)/fec_top.lef: $(TOP_DIR)/eco_views.stamp
+	mkdir -p $(TOP_ECO_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(TOP_ECO_VIEWS) VIEWS_SDC=$(TOP_SDC) VIEWS_FUNCTIONAL_INPUTS='$(TOP_FUNCTIONAL_INPUTS)' \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(LANE_ECO_VIEWS)/fec_lane_typ.lib $(SRAM_TYP_LIB)' \
+	    > $(TOP_DIR)/eco_views_$$corner.log 2>&1 || { tail -20 $(TOP_DIR)/eco_views_$$corner.log; exit 1; }; \
+	  $(PYTHON) $(LANE_VIEW_GENERATOR) $(TOP_ECO_VIEWS)/model_$$corner.lib --pins $(TOP_ECO_VIEWS)/functional_inputs_$$corner.txt \
+	    --when '!scan_en' --out $(TOP_ECO_VIEWS)/fec_top_$$corner.lib || exit 1; \
+	done
+
+eco-views-top: $(TOP_ECO_VIEWS)/fec_top.lef
+
+# The hand-off set after the ECO, as the base's, from the ECO's databases and sign-off runs. The
+# pin orders are written from the ECO's DEFs and must equal the committed ones.
+HANDOFF_ECO := $(BUILD)/handoff_eco
+
+handoff-eco: $(LANE_ECO_VIEWS)/fec_lane.lef $(TOP_ECO_VIEWS)/fec_top.lef
+	rm -rf $(HANDOFF_ECO)
+	mkdir -p $(HANDOFF_ECO)/fec_lane $(HANDOFF_ECO)/fec_top
+	cp $(LANE_ECO_VIEWS)/6_final.gds $(HANDOFF_ECO)/fec_lane/fec_lane.gds
+	cp $(LANE_ECO_VIEWS)/6_final.v $(HANDOFF_ECO)/fec_lane/fec_lane.v
+	cp $(LANE_ECO_VIEWS)/fec_lane.lef $(addprefix $(LANE_ECO_VIEWS)/fec_lane_,$(addsuffix .lib,$(VIEW_CORNERS))) $(HANDOFF_ECO)/fec_lane/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_ECO)/fec_top/fec_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_ECO)/fec_top/fec_top.v
+	cp $(TOP_ECO_VIEWS)/fec_top.lef $(addprefix $(TOP_ECO_VIEWS)/fec_top_,$(addsuffix .lib,$(VIEW_CORNERS))) $(HANDOFF_ECO)/fec_top/
+	for level in fec_lane fec_top; do \
+	  for corner in $(SPEF_CORNERS); do \
+	    cp $(SIGNOFF_RUNS)/$${level}_eco_full/parasitics/$$corner.spef $(HANDOFF_ECO)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_ECO)/$$level/; \
+	done
+	$(PYTHON) scripts/pin_order.py --def $(LANE_ECO_RESULTS)/6_final.def --level fec_lane --sdc constraints/fec_lane.func.sdc \
+	  --out $(HANDOFF_ECO)/fec_lane/pin_order_fec_lane.rst --csv $(HANDOFF_ECO)/fec_lane/pin_order_fec_lane.csv
+	$(PYTHON) scripts/pin_order.py --def $(TOP_ECO_RESULTS)/6_final.def --level fec_top --sdc constraints/fec_top.func.sdc \
+	  --out $(HANDOFF_ECO)/fec_top/pin_order_fec_top.rst --csv $(HANDOFF_ECO)/fec_top/pin_order_fec_top.csv
+	cmp $(HANDOFF_ECO)/fec_lane/pin_order_fec_lane.rst doc/pin_order_fec_lane.rst
+	cmp $(HANDOFF_ECO)/fec_top/pin_order_fec_top.rst doc/pin_order_fec_top.rst
+	cp runs/trunk_plan.rst $(HANDOFF_ECO)/fec_top/
+	cd $(HANDOFF_ECO) && find . -type f | sort | xargs ls -l | awk '{print $$5, $$9}' | tee MANIFEST
+
+.PHONY: eco-views-top handoff-eco
