@@ -433,6 +433,15 @@ annotation report lists partly annotated nets only for the file read last, so th
 reads every file a second time and collects the report after each read. A net that joins
 a top port to a lane pin with no top cell or wire on it is a fault of its own class.
 
+The script counts drivers without loads, which have no parasitics, apart from the faults.
+In each lane they are 3,778 inverted carry outputs (``CON``) of full adders whose sum
+output alone is used: 3,778 of the lane's 3,891 ``FAx1`` cells serve as three-input XNOR
+gates in the XOR trees (1,653 in ``u_chien_forney``, 644 in ``u_erasure``, 539 in
+``u_syndrome``, 454 in ``u_errata``, 443 in ``u_solver``, 40 in ``u_precode`` and 5 in
+``u_ring_node``). None is a gate whose output serves nothing: every one is the second output
+of a used cell, and in release 1.1's routed lane every cell reached an output port, scan
+paths included. The spares' open outputs are counted apart again.
+
 ``scripts/clock_check.py`` loads the same design in both modes at SS and FF, removes
 every derate, and takes the late arrival of each sink's active edge, counted from the
 clock's port. The sinks are the clock pins of every edge-triggered register and of the
