@@ -113,7 +113,7 @@
       "+test=reset_ring",
       "+test=low_power",
       "+test=erase_limit +clear_on_read=toggle",
-      "+test=burst_offset",
+      "+test=burst_offset +clear_on_read=overflow",
       "+test=handoff +clear_on_read=sums",
       "+test=uncorrectable +clear_on_read=same_cycle",
       "+test=ring +clear_on_read=frames",

@@ -329,9 +329,11 @@ routed layouts (``make clock-check``, ``gating-final`` and ``power-ratio``).
        the testbench reads them only as 0 and cannot show the top's clear on read, its
        late clear or its reset rule.
      - medium
-     - None in the testbench. Open.
-     - Equivalence of the top's ECO netlist with the patched RTL resynthesized. No
-       testbench run or planted fault covers it.
+     - The testbench drives the lanes' ``clk_rx`` at 1.111 GHz for a bounded spell, outside
+       the specification, so that the buffers overflow, and predicts every overflow event
+       from the ports. The queue-full and missing-codeword causes stay undriven.
+     - ``burst_offset +clear_on_read=overflow``; the planted faults ``top_clear_ignored``,
+       ``top_clear_late`` and ``top_reset_rule_missing`` fail it.
    * - R29
      - A read and an event in the same ``clk_ring`` cycle. If the value and the new base
        came from different synchronized counts, an event would be returned twice or not

@@ -356,20 +356,30 @@ must equal the testbench's counts exactly, and once more to read 0.
        and top reads, so that both nodes serve a read in every half cycle from three cycles
        before the fall to three after. Reads must be 0 from the synchronized assertion to
        the release, and a valid count before it.
+   * - ``burst_offset +clear_on_read=overflow``
+     - The top's OVERFLOW counters, which count nothing in traffic within the
+       specification. For a bounded spell every lane's ``clk_rx`` runs at 1.111 GHz, so that
+       codewords arrive every 34.5 core cycles against the 57.6 that the buffer is sized
+       for, and later words overwrite rows still being read. The testbench predicts each
+       overflow event to the cycle from the ports and checks it twice: by each overrun
+       codeword's ``uncorr`` and by the read sums, which must equal the predicted counts
+       exactly. A read of OVERFLOW0 at the top's first edge of ``rst_core_n``'s synchronized
+       assertion must return 0 while 8 events stand unread, and OVERFLOW1 is read in the
+       first cycle after release.
    * - ``ring +clear_on_read=frames``
      - CONTROL read back with every bit written. Cut reads with the bit at 1: a new frame
        bit after the command byte, one in place of byte 2, lone command bytes, and a cut
        frame sent again. The next read of each must be exactly 0. A cut read with the bit
        at 0 must lose nothing.
 
-Seven faults of the new logic are planted by the sign-off command's fault check, each a
+Ten faults of the new logic are planted by the sign-off command's fault check, each a
 patch of the patched copy (eco/faults/), and each must fail the run named in its
-``[[fault]]`` entry: the lane's clear ignored on read, its clear one edge after the value,
-the CONTROL bit without reset at each node, the read-back bit missing at each node, and
-the lane's reset rule missing. The top's OVERFLOW counters count no event in traffic within
-the specification, so these runs read them only as 0 and do not show the top's clear on
-read or its reset rule. Equivalence of the top's ECO netlist with the patched RTL covers
-the netlist, not the behaviour (design review R28).
+``[[fault]]`` entry: at each node the clear ignored on read, the clear one edge after the
+value, the CONTROL bit without reset, the read-back bit missing (not at the top) and the
+reset rule missing. The overflow run rests on the buffer's write timing as the RTL has it
+(five core edges after the FIFO write), which the specification gives only roughly, and it
+was run on the RTL at ``SOLVER_PE_COUNT`` = 8 only; the queue-full and missing-codeword
+causes of an overflow event are not driven (design review R28).
 
 CI runs both release 1.2 configurations with ``--only lock,design,bench``
 (``make eco-bench``).

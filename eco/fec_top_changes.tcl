@@ -6,16 +6,15 @@
 set node u_ring
 
 # Signals of the base
-set ring_reset [eco::net_of {u_reset/u_ring_sync.sync_rst_n$_DFF_N_} QN]
-set source_reset [eco::net_of {u_reset/u_core_ring_sync.sync_rst_n$_DFF_N_} QN]
+set ring_reset [eco::net_of $node/_298_ Y]
+set source_released [eco::net_of u_buffer2/_2114_ B]
 set control_write [eco::net_of $node/_435_ Y]
 set control_hold [eco::net_of $node/_436_ Y]
 set data2_n [eco::net_of "$node/byte_data\[2\]\$_DFF_N_" QN]
-set data2 [eco::net_of $node/_303_ Y]
-set data1_n [eco::net_of $node/_312_ B]
+set data1 [eco::net_of $node/_311_ A]
 set data7_n [eco::net_of "$node/byte_data\[7\]\$_DFF_N_" QN]
 set hop_zero [eco::net_of $node/_414_ Y]
-set idle_or_reset [eco::net_of $node/_301_ Y]
+set frame_in_run [eco::net_of $node/_309_ Y]
 set control_select_n [eco::net_of $node/_305_ Y]
 set read_bit2 [eco::net_of "$node/read_value\[2\]\$_SDFF_PP0_" D]
 set chain_in [eco::net_of "$node/control_low_power_fall\$_DFF_N_" QN]
@@ -85,14 +84,17 @@ foreach {lane select write} $overflow_clears {
   eco::gate overflow${lane}_clear INVx1 [list A $clear_n Y $clear] [list $node/$write]
 }
 
-# Read an overflow count as 0 while the core reset is asserted in the ring domain
+# Read an overflow count as 0 while the core reset is asserted in the ring domain. The reset
+# synchronizers stand 75 to 200 um west of the node, so the gates take the buffered copy of
+# core_rst_in_ring_n that runs along the north strip, not the synchronizers' own outputs. Each AO22
+# serves as an AND gate, with its second input pair left on its tie cell.
 set frame_released [eco::new_net frame_released]
 set data2_low [eco::new_net overflow0_select_data2]
 set data1_high [eco::new_net overflow2_select_data1]
-eco::gate frame_released NOR2x1 [list A $idle_or_reset B $source_reset Y $frame_released] [list $node/_313_ $node/_314_]
+eco::gate frame_released AO22x1 [list A1 $frame_in_run A2 $source_released Y $frame_released] [list $node/_313_ $node/_314_]
 eco::connect [eco::iterm $node/_313_ A] $frame_released
 eco::connect [eco::iterm $node/_314_ A] $frame_released
-eco::gate overflow0_select NOR2x1 [list A $data2 B $source_reset Y $data2_low] [list $node/_312_]
+eco::gate overflow0_select AO22x1 [list A1 $data2_n A2 $source_released Y $data2_low] [list $node/_312_]
 eco::connect [eco::iterm $node/_312_ A] $data2_low
-eco::gate overflow2_select NOR2x1 [list A $data1_n B $source_reset Y $data1_high] [list $node/_311_]
+eco::gate overflow2_select AO22x1 [list A1 $data1 A2 $source_released Y $data1_high] [list $node/_311_]
 eco::connect [eco::iterm $node/_311_ A] $data1_high

@@ -134,10 +134,25 @@ repair-census-eco: $(TOP_ECO_RESULTS)/6_final.gds
 	  4_cts.def 5_route.def) $(TOP_ECO_RESULTS)/6_final.def --lef $(CELL_LEF_FILES) --rst $(ECO_CHECKS_DIR)/census/fec_top.rst \
 	  --cells $(ECO_CHECKS_DIR)/census/fec_top_cells.json
 
+# The worst setup and hold path through each spare that the ECO used, from its sign-off runs at SS
+# and FF, to show that every new path keeps the ring's two-phase rule
+eco-paths:
+	mkdir -p $(ECO_CHECKS_DIR)/paths
+	for level in fec_lane fec_top; do \
+	  for corner in SS FF; do \
+	    ECO_SIGNOFF_RUN=$(SIGNOFF_RUNS)/$${level}_eco_full ECO_CORNER=$$corner ECO_MODE=func \
+	      ECO_RECORD=$(BUILD)/$$level/reports/asap7/$$level/eco/eco_changes.txt \
+	      ECO_REPORT=$(ECO_CHECKS_DIR)/paths/$${level}_$$corner.txt \
+	      openroad -no_splash -no_init -exit $(ECO_SCRIPTS)/eco_paths.tcl > $(ECO_CHECKS_DIR)/paths/$${level}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_CHECKS_DIR)/paths/$${level}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(ECO_CHECKS_DIR)/paths/*_FF.txt
+
 eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco flat-timing-eco clock-check-eco \
   power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco
 
-.PHONY: check-floorplan-eco repair-census-eco eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
+.PHONY: check-floorplan-eco repair-census-eco eco-paths eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
   scan-flush-top-eco gating-eco vt-mix-eco
 
 # Views of the top after the ECO, with the lane ECO's views, one corner a session

@@ -110,6 +110,18 @@ fails = "bench:run/test=reset_rx,clear_on_read=resets"
 patch = "eco/faults/top_readback_missing.patch"
 fails = "bench:run/test=ring,clear_on_read=frames"
 
+[[fault]]
+patch = "eco/faults/top_clear_ignored.patch"
+fails = "bench:run/test=burst_offset,clear_on_read=overflow"
+
+[[fault]]
+patch = "eco/faults/top_clear_late.patch"
+fails = "bench:run/test=burst_offset,clear_on_read=overflow"
+
+[[fault]]
+patch = "eco/faults/top_reset_rule_missing.patch"
+fails = "bench:run/test=burst_offset,clear_on_read=overflow"
+
 # The ECO against the frozen base: the same cells in the same places, pins, outline and pin order.
 # Wires and vias may change on M1 to M7, where the top routes; the layers named here are checked
 # unchanged, so they are the ones above the top's routing layers.
@@ -137,7 +149,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The router redraws the nets whose pins the ECO moved (57) and may move a few neighbours to make
+# The router redraws the nets whose pins the ECO moved (54) and may move a few neighbours to make
 # way; more than 65 would mean that it disturbed the routed base beyond the change
 [[goal]]
 figure = "nets_rerouted"
