@@ -88,7 +88,7 @@ clock-check-eco:
 	$(PYTHON) scripts/clock_check.py $(ECO_FLAT_INPUTS) --out $(ECO_CHECKS_DIR)/flat
 
 power-ratio-eco:
-	$(PYTHON) scripts/power_ratio.py --top signoff/fec_top_eco.toml -j 4 --out $(ECO_CHECKS_DIR)/power \
+	$(PYTHON) scripts/power_ratio.py --lane signoff/fec_lane_eco.toml --top signoff/fec_top_eco.toml -j 4 --out $(ECO_CHECKS_DIR)/power \
 	  --lane-workload $(SIGNOFF_RUNS)/fec_lane_eco_full --top-workload $(SIGNOFF_RUNS)/fec_top_eco_full
 
 reset-x-eco: eco-sources
