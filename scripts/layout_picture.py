@@ -23,6 +23,7 @@ UNITS = [
     ("trunk", r"(^|/)u_trunk[/.]", "#000000"),
     ("port_buffer", r"^(input\d+|clk_rx\d+_buffer)$", "#ff00ff"),
     ("hold", r"(^|/)hold\d+$", "#ffd700"),
+    ("spare", r"^spare_", "#00ffff"),
     ("other", r".", "#b0b0b0"),
 ]
 MACRO_COLOUR = "#404040"
