@@ -1504,14 +1504,16 @@ The big decode units get their groups from the grid, which gives each about
 one group for 650 to 950 cells. The small units get theirs from the least
 number.
 
-At a ring node the clear on read takes about 30 to 40 gates: for each
+At a ring node the clear on read was planned at 30 to 40 gates: for each
 counter the decode of its read command and an OR into its existing clear,
-the CONTROL bit's load mux and read-back, and the reset rule on the 16-bit
-read value, which is 16 AND functions. It also takes the CONTROL bit and its
-falling-edge copy, and the settled design allows up to four flops of each
-edge. The node's four full groups give 44 gates and 4 flops of each edge, and
-its two groups of gates alone 32 gates more, 8 of them AO22 cells that serve
-as AND gates.
+the CONTROL bit's load mux and read-back, and the reset rule on the read
+value. It also takes the CONTROL bit and its falling-edge copy, and the
+settled design allows up to four flops of each edge. The node's four full
+groups give 44 gates and 4 flops of each edge, and its two groups of gates
+alone 32 gates more, 8 of them AO22 cells that serve as AND gates. The ECO
+took 20 gates and 2 flops in the lane and 18 gates and 2 flops at the top,
+because the reset rule gates each counter's read select rather than its
+16 value bits.
 
 .. list-table:: Top groups by region
    :header-rows: 1
