@@ -609,6 +609,76 @@ beside this table give the paths, the cause and the fix.
      - 0
      - n/a
      - 12_two_phase_ring
+   * - Spares in both levels, top aim 335 ps (slack and electrical only)
+     - fec_lane, fec_top
+     - sign-off slack; clock check FAIL (top clk_core 356.6 ps)
+     - +55.1, +59.8
+     - 0.0
+     - +3.1, +14.9
+     - 2
+     - 0
+     - 6,591.6, 1,508 without spares
+     - 13_spares_and_eco
+   * - Top aim 320 ps (slack and electrical only)
+     - fec_top
+     - sign-off slack FAIL (ring outputs' hold)
+     - +35.3
+     - 0.0
+     - -11.4
+     - 2
+     - 0
+     - n/a
+     - 13_spares_and_eco
+   * - Release 1.2 base, ring outputs held against the latest ring register
+     - fec_lane, fec_top
+     - signoff run (PASS lane; top all but record, since renewed)
+     - +55.1, +39.4
+     - 0.0
+     - +3.1, +17.6
+     - 0
+     - 0
+     - 6,591.6, 1,535.9
+     - 13_spares_and_eco
+   * - Release 1.2 base, flat
+     - fec_top with lanes
+     - flat timing PASS, clock check PASS
+     - +38.9
+     - 0.0
+     - +16.0
+     - n/a
+     - n/a
+     - n/a
+     - 13_spares_and_eco
+   * - Clear-on-read ECO on the base, lane
+     - fec_lane_eco
+     - signoff run (all but record, since written)
+     - +55.1
+     - 0.0
+     - +3.1
+     - 0
+     - 0
+     - 6,591.6
+     - 13_spares_and_eco
+   * - Clear-on-read ECO, top, reset tapped at its synchronizer
+     - fec_top_eco
+     - signoff run stopped after electrical FAIL (slew 0.629 ns at SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,535.9
+     - 13_spares_and_eco
+   * - Clear-on-read ECO, flat
+     - fec_top_eco with lanes
+     - flat timing PASS, clock check PASS
+     - +38.9
+     - 0.0
+     - +15.8
+     - n/a
+     - n/a
+     - n/a
+     - 13_spares_and_eco
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's

@@ -20,6 +20,20 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
+Release 1.2 is in progress and not yet declared. Its base carries spare cells at both levels,
+and its one change of function, counters that clear on read (CONTROL bit `clear_on_read` at
+both ring nodes), is made on those spares in the metal layers alone, with the RTL, testbench
+and their patches in `eco/` ([Release 1.2](#release-12)). From this working tree's build at
+`3a940a7`'s inputs: SIGNOFF PASS `fec_lane`; `fec_top` passed every check but its record, whose
+cell area the spares moved by 2.05%; `fec_lane_eco` passed every check but its record, which
+had no row yet; `fec_top_eco` passed every check but levels, which reads the lane ECO's failed
+report. `signoff run --record` has since renewed the figures of all four configurations, and
+every own check of the base and the ECO passed. Still open: a whole sign-off run of each
+configuration after that renewal, which one clean `make -k signoff` from a clean clone will
+make, then `make release` of all four configurations and `make handoff-eco`. The figures in
+the table's release 1.2 column are this working tree's, not a clean run's
+([runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)).
+
 Release 1.1 (commit `a646830`, tag `v1.1`) is signed off; see [Release 1.1](#release-11).
 Release 1.0 (commit `3e6c923`, tag `v1.0`) stays signed off and buildable; see
 [Release 1.0](#release-10). Release 1.1 keeps release 1.0's specification, targets and locked
@@ -44,37 +58,37 @@ folder gave the sign-off command no locked copies to compare, so the two sign-of
 `lock` as not applicable; the lock check on the same clone passed at both levels, and the
 release runs ran and passed it. `signoff/pending` holds no row, and nothing is open.
 
-The figures below are release 1.1's clean run's; release 1.0's come from its clean runs.
+The release 1.1 figures below are its clean run's, and release 1.0's come from its clean runs. The release 1.2 figures come from this working tree's sign-off runs of the base and the ECO at `3a940a7`'s inputs (runs/13_spares_and_eco.rst); where the ECO's differ from the base's, both are given.
 
-| Target (the specification's) | Limit | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | 53.139 Gb/s | top sign-off, workload run |
-| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | 74 cycles | top sign-off, workload run |
-| Key-equation processing elements | 8 to 24 | 8 | 8 | 01_first_synthesis |
-| Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | 42,102 synthesized, 46,292 routed | lane sign-off, Vt mix check |
-| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,220 routed (8 SRAMs apart) | 7,454 synthesized, 10,545 routed | top sign-off, Vt mix check |
-| Block cells | first estimate about 118,000; corrected plan about 178,000 | 208,008 routed (4 lanes and the top) | 195,713 routed | Vt mix check, routed netlists |
-| clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | setup +37.7 ps, hold +10.8 ps | lane sign-off |
-| clk_core setup and hold, top | 0 at sign-off | setup +111.6 ps, hold +12.1 ps, both modes, SS/TT/FF | setup +50.0 ps, hold +17.4 ps | top sign-off |
-| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +3.4 ps (shift FF), both modes, SS/TT/FF | setup +36.8 ps (func SS), hold +1.3 ps (shift FF) | flat timing |
-| clk_core insertion, top flops and SRAM pins | at most 350 ps | 319.9 to 345.9 ps at SS | 318.4 to 349.1 ps at SS | clock check |
-| clk_core insertion, lane flops | at most 590 ps | 352.2 to 365.5 ps at SS | 338.4 to 350.3 ps at SS | clock check |
-| Lane clock pins matched | within 20 ps | 2.5 ps at SS, 2.1 ps at FF | 0.5 ps at SS and FF | clock check |
-| clk_rx insertion | at most 590 ps | 130.8 to 137.2 ps at SS | 132.9 to 141.9 ps at SS | clock check |
-| Skew within a level | at most 80 ps | 26.0 ps (top clk_core), 10.8 ps (lane clk_core), 15.1 ps (top clk_ring) at SS | 30.6 ps, 11.4 ps and 19.5 ps, the same groups, at SS | clock check |
-| Skew across the hierarchy | at most 100 ps | 45.6 ps clk_core, 15.3 ps clk_ring at SS | 31.8 ps clk_core, 23.6 ps clk_ring at SS | clock check |
-| Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | 54.6% at the floorplan, 58.1% routed | floorplan check, lane sign-off |
-| Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | the same | floorplan check |
-| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | the same | top sign-off (goals) |
-| Layers | lanes M1 to M5, top to M7 | as set and as routed | the same | sign-off routing check |
-| Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | the same | gating check, routed netlists |
-| SLVT share | at most 25% of cells | 0% | 0% | Vt mix check, routed netlists |
-| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 1.85% (VDD) and 1.80% (VSS), fed at the 40 µm points | lane 0.19% (VDD) and 0.26% (VSS); top 1.52% (VDD) and 1.54% (VSS) | lane and top sign-off |
-| Idle against full-load cell power | at most 15% | 8.34% (5.066 mW against 60.717 mW) | 8.44% (5.085 mW against 60.245 mW) | power ratio |
-| Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | 99.8% lines (1,060 of 1,062), 97.9% branches (323 of 330) | top sign-off, CI |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | top 29 of 30 and 16 of 20; lane 26 of 30 and 18 of 20 | lane and top sign-off, CI |
-| Scan flush | every chain, routed netlists | 35 chains of both levels flushed | 35 chains flushed | scan flush, routed netlists |
-| Reset from an unknown state | no unknown control output | passes | passes | reset check, RTL (CI) |
+| Target (the specification's) | Limit | Release 1.0 | Release 1.1 | Release 1.2, working tree | Run |
+|---|---|---|---|---|---|
+| Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | 53.139 Gb/s | 53.139 Gb/s, base and ECO | top sign-off, workload run |
+| Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | 74 cycles | 74 cycles, base and ECO | top sign-off, workload run |
+| Key-equation processing elements | 8 to 24 | 8 | 8 | 8 | 01_first_synthesis |
+| Lane cells | first estimate 27,000; corrected plan 42,000; ceiling 54,000 | 41,948 synthesized, 48,447 routed | 42,102 synthesized, 46,292 routed | 42,102 synthesized (ECO's RTL 42,090), 47,169 routed with 902 spares | lane sign-off, Vt mix check |
+| Top's own cells | first estimate 10,000; plan 10,000; ceiling 20,000 | 7,686 synthesized, 14,220 routed (8 SRAMs apart) | 7,454 synthesized, 10,545 routed | 7,454 synthesized (ECO's RTL 7,362), 10,816 routed with 294 spares | top sign-off, Vt mix check |
+| Block cells | first estimate about 118,000; corrected plan about 178,000 | 208,008 routed (4 lanes and the top) | 195,713 routed | 199,492 routed, 3,902 of them spares | Vt mix check, routed netlists |
+| clk_core setup and hold, lane | 0 at sign-off | setup +37.0 ps, hold +9.0 ps, both modes, SS/TT/FF | setup +37.7 ps, hold +10.8 ps | setup +55.1 ps, hold +3.1 ps, base and ECO | lane sign-off |
+| clk_core setup and hold, top | 0 at sign-off | setup +111.6 ps, hold +12.1 ps, both modes, SS/TT/FF | setup +50.0 ps, hold +17.4 ps | setup +39.4 ps, hold +17.6 ps, base and ECO | top sign-off |
+| Flat timing across the hierarchy | 0 | setup +36.5 ps (func SS), hold +3.4 ps (shift FF), both modes, SS/TT/FF | setup +36.8 ps (func SS), hold +1.3 ps (shift FF) | setup +38.9 ps (func SS), hold +16.0 ps (shift FF); ECO +38.9, +15.8 | flat timing |
+| clk_core insertion, top flops and SRAM pins | at most 350 ps | 319.9 to 345.9 ps at SS | 318.4 to 349.1 ps at SS | 299.9 to 342.5 ps at SS; ECO 299.8 to 342.4 | clock check |
+| clk_core insertion, lane flops | at most 590 ps | 352.2 to 365.5 ps at SS | 338.4 to 350.3 ps at SS | 334.5 to 353.6 ps at SS | clock check |
+| Lane clock pins matched | within 20 ps | 2.5 ps at SS, 2.1 ps at FF | 0.5 ps at SS and FF | 3.1 ps at SS, 2.3 ps at FF; ECO 2.5 and 1.9 | clock check |
+| clk_rx insertion | at most 590 ps | 130.8 to 137.2 ps at SS | 132.9 to 141.9 ps at SS | 134.0 to 142.7 ps at SS | clock check |
+| Skew within a level | at most 80 ps | 26.0 ps (top clk_core), 10.8 ps (lane clk_core), 15.1 ps (top clk_ring) at SS | 30.6 ps, 11.4 ps and 19.5 ps, the same groups, at SS | 42.6 ps, 16.0 ps and 20.2 ps, the same groups, at SS | clock check |
+| Skew across the hierarchy | at most 100 ps | 45.6 ps clk_core, 15.3 ps clk_ring at SS | 31.8 ps clk_core, 23.6 ps clk_ring at SS | 53.8 ps clk_core, 33.4 ps clk_ring at SS; ECO 33.0 clk_ring | clock check |
+| Lane utilization | 54% | 54.0% at the floorplan, 59.2% routed | 54.6% at the floorplan, 58.1% routed | 54.6% at the floorplan, 59.0% routed (58.1% without spares) | floorplan check, lane sign-off |
+| Channels | at most 12 µm | 11.976 µm widest; port strip 4.32 µm | the same | the same | floorplan check |
+| Outline | 3:1 | 482.544 × 160.920 µm (2.999:1), 77,651 µm², the locked goal | the same | the same | top sign-off (goals) |
+| Layers | lanes M1 to M5, top to M7 | as set and as routed | the same | the same; the ECO draws only on M1 to M5 (lane) and M1 to M7 (top) | sign-off routing check |
+| Gated clk_core flops | at least 90% of the block | 99.8% (16,792 of 16,826), judged; the lane's stage gates alone 87.0% (3,242 of 3,726) | the same | the same, spare flops apart | gating check, routed netlists |
+| SLVT share | at most 25% of cells | 0% | 0% | 0%, spares apart and with them | Vt mix check, routed netlists |
+| IR drop, 2 mW a SRAM | lane 1%, top 2% | lane 0.22%; top 1.85% (VDD) and 1.80% (VSS), fed at the 40 µm points | lane 0.19% (VDD) and 0.26% (VSS); top 1.52% (VDD) and 1.54% (VSS) | lane 0.20% (VDD) and 0.25% (VSS); top 1.53% (VDD) and 1.59% (VSS) | lane and top sign-off |
+| Idle against full-load cell power | at most 15% | 8.34% (5.066 mW against 60.717 mW) | 8.44% (5.085 mW against 60.245 mW) | 8.42% (5.115 mW against 60.719 mW), base; ECO 8.43% | power ratio |
+| Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | 99.8% lines (1,060 of 1,062), 97.9% branches (323 of 330) | base as release 1.1; ECO lane 99.6% lines, 97.2% branches; ECO top 100% lines, 98.2% branches | top sign-off, CI |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | top 29 of 30 and 16 of 20; lane 26 of 30 and 18 of 20 | base as release 1.1; ECO lane 26 of 30 and 18 of 20; ECO top 29 of 30 and 16 of 20 | lane and top sign-off, CI |
+| Scan flush | every chain, routed netlists | 35 chains of both levels flushed | 35 chains flushed | 35 chains, base and ECO (each ring chain one flop longer after the ECO) | scan flush, routed netlists |
+| Reset from an unknown state | no unknown control output | passes | passes | passes, base and ECO RTL | reset check, RTL (CI) |
 
 Release 1.0's figures come from its clean runs of `5c8b2c7` and `8633804` (records in
 [runs/11_grid_release.rst](runs/11_grid_release.rst)). The gated share is judged over the
@@ -87,10 +101,10 @@ What is closed: the reference model, the RTL of every unit, the top-level testbe
 constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
 strip where every south port has a top buffer and a wire, the top's grid fed at the
 specification's 40 µm points, and the whole sign-off, release runs and hand-off set of
-release 1.0 and of release 1.1. Nothing is open.
+release 1.0 and of release 1.1. For release 1.2 the points above under Status are open.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
-[doc/verification.rst](doc/verification.rst). The flat hold margin is 1.3 ps in the shift mode at FF, from the top node's `ring_out_data[0]` to `scan_out[32]` (3.4 ps in release 1.0). The top's clk_core insertion at SS is 349.1 ps, 0.9 ps under its 350 ps cap, and the top's setup slack fell from +111.6 to +50.0 ps with the counters kept in their columns. The lane's netlist fills the frozen outline to 54.6% at the floorplan, against 54.0% in release 1.0, within the floorplan check's one point: the ring's falling-edge copies add about 34 µm² of flops, although the routed cell area falls. The grid's via arrays of 32 nm cuts in
+[doc/verification.rst](doc/verification.rst). In release 1.1 the flat hold margin is 1.3 ps in the shift mode at FF, from the top node's `ring_out_data[0]` to `scan_out[32]` (3.4 ps in release 1.0), and the top's clk_core insertion at SS is 349.1 ps, 0.9 ps under its 350 ps cap; release 1.2's base gives +16.0 ps and 342.5 ps. The top's setup slack fell from +111.6 to +50.0 ps with the counters kept in their columns, and to +39.4 ps with the spares. Release 1.2's lane holds by only +3.1 ps (`scan_in[0]` to a FIFO entry's scan input, shift mode at FF), and a clear-on-read frame cut short after its command byte loses the count that it took, as the interface states. The lane's netlist fills the frozen outline to 54.6% at the floorplan, against 54.0% in release 1.0, within the floorplan check's one point: the ring's falling-edge copies add about 34 µm² of flops, although the routed cell area falls. The grid's via arrays of 32 nm cuts in
 0.544 µm straps give markers of `V6.M7.AUX.2` and `V5.M6.AUX.2` in the windows that the top's
 DRC samples; these are rule classes that stock blocks also break, which the sign-off does not
 judge. Counted with the fixed 2 mW of each SRAM, which the specification sets for the IR drop
@@ -105,7 +119,9 @@ commits `4eeb4f5` and `f75097a` change the ring nodes, the event counter's `clk_
 the ring's reset synchronizers and two new wrappers, and each names the census line that it
 answers. The die outline, 482.544 × 160.920 µm, 77,651 µm², derived in the specification
 (Floorplan) and held as a goal by the top's locked limits, stays frozen: the lane now takes
-its width from it, and the lane's netlist fills the core to 54.6% at the floorplan.
+its width from it, and the lane's netlist fills the core to 54.6% at the floorplan. Release
+1.2 keeps the RTL, the testbench and the test cases frozen as the locked copies hold them: its
+change of function is a patch in `eco/` and is made on spare cells in the metal layers alone.
 
 ## Building and testing
 
@@ -114,7 +130,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, the sign-off command's lock, design, testbench,
-coverage and mutant checks (three runs side by side), the lane's flow through global
+coverage and mutant checks (three runs side by side), the same lock, design and testbench
+checks of release 1.2's ECO configurations, the lane's flow through global
 placement with its constraint, macro and supply checks, the equivalence of that netlist
 with the RTL, the sign-off command's early checks on both levels, the floorplan and scan
 check, and the project's own checks on the placed netlists (reset from an unknown state,
@@ -125,7 +142,9 @@ minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
 [runs/10_closure.rst](runs/10_closure.rst)). At `f7abc27`, with the two-phase ring, it took
 17 minutes 19 seconds on the idle machine (17 minutes 44 seconds at `5406314` beside the
 lane's record run on 8 cores), and the CI run that landed `a646830` reported 16 minutes 29
-seconds. The mutants are its longest part.
+seconds. At `3a940a7`, which adds the ECO configurations' lock, design and testbench checks
+(`make eco-bench`), it took 19 minutes 30 seconds beside two sign-off runs. The mutants are its
+longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
@@ -154,6 +173,37 @@ link to a cache folder.
 
 The solver's size is a design define: `+define+SOLVER_PE_COUNT=12` (8 to 24) builds
 another variant; the default is 8.
+
+## Release 1.2
+
+Release 1.2 is not yet declared. It is release 1.1's design with spare cells in the base layers
+of both levels and one change made on them in the metal layers alone: with CONTROL bit
+`clear_on_read` set (bit 5 of a lane's CONTROL, bit 2 of the top's), a read of a counter returns
+its value and clears it at the same edge, so that no event is lost between a read and a clearing
+write, and from release 1.2 a counter read returns 0 while its source is in reset
+([doc/interface.rst](doc/interface.rst), "Counters and crossings").
+
+- The base: `flow/spares.tcl` adds 902 spare cells to each lane (1.58% of its cell area) and
+  294 to the top (2.15%) after the scan stitch, and the top's clock aim and the repair of its
+  `clk_ring` outputs changed with them ("Shiprock-FEC specification", section "Spare cells";
+  [runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)). The RTL, testbench and test
+  cases equal release 1.1's, which the locked copies hold.
+- The change: `eco/rtl.patch` and `eco/tb.patch`, which `make eco-sources` applies to a copy
+  under `build/eco/src`; seven of the twelve testbench runs carry its checks
+  (`+clear_on_read=NAME`), and ten planted faults in `eco/faults/` must each fail one of them.
+  `make eco-synth` synthesizes the patched copy, which is the ECO configurations' reference.
+- The ECO: `eco/run_eco.tcl` applies `eco/fec_lane_changes.tcl` and `eco/fec_top_changes.tcl`
+  to the routed bases, 22 spares in the lane and 20 at the top, with no cell added, moved or
+  resized. `signoff/fec_lane_eco.toml` and `signoff/fec_top_eco.toml` sign it off with the
+  same limits, a `[frozen]` table against the base and goals of their own.
+
+`make -k signoff` now builds and signs off the base and then the ECO (`make eco-signoff`,
+which also runs every own check on the ECO's layouts), `make release` runs the release bars of
+all four configurations, `make record` renews all four in `runs/signoff.csv`, and
+`make handoff-eco` builds the ECO's hand-off set and fails if its pin orders differ from the
+committed ones. The lane after the ECO, with its spare groups in cyan:
+[runs/pictures/fec_lane_release_1_2_eco.png](runs/pictures/fec_lane_release_1_2_eco.png). The pin orders that the base's and the ECO's DEFs give at both levels equal the
+committed `doc/pin_order_*.rst`.
 
 ## Release 1.1
 
