@@ -271,8 +271,12 @@ clone.
 
 The spares moved the top's cell area 2.05% and the ECO configurations had no recorded figures,
 so ``signoff run --record`` renewed them with ``--only bench,size,placement,routing,power,slack,
-constrained,exceptions`` for each configuration. The top ECO's whole run reached its record
-check after its figures were written, and passed it. The top's and the lane ECO's record checks
+constrained,exceptions`` for each configuration. The top's power figure was renewed again,
+alone, after a whole run of the lane: a top run whose lane folder holds no whole lane run
+counts no lane power, and the first renewal had written 71.9 mW against the 126.4 mW of the
+whole runs. That whole lane run, made after the renewal, passed with its record check
+(SIGNOFF PASS fec_lane, 27 checks, at the same inputs). The top ECO's whole run reached its
+record check after its figures were written, and passed it. The top's and the lane ECO's record checks
 and the top ECO's levels check stand failed in these runs; a whole run of each configuration
 after the renewal is still to be made.
 

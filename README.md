@@ -27,8 +27,9 @@ and their patches in `eco/` ([Release 1.2](#release-12)). From this working tree
 `3a940a7`'s inputs: SIGNOFF PASS `fec_lane`; `fec_top` passed every check but its record, whose
 cell area the spares moved by 2.05%; `fec_lane_eco` passed every check but its record, which
 had no row yet; `fec_top_eco` passed every check but levels, which reads the lane ECO's failed
-report. `signoff run --record` has since renewed the figures of all four configurations, and
-every own check of the base and the ECO passed. Still open: a whole sign-off run of each
+report. `signoff run --record` has since renewed the figures of all four configurations in
+`runs/signoff.csv`, a whole lane run after it passed again with its record check, and every own
+check of the base and the ECO passed. Still open: a whole sign-off run of each
 configuration after that renewal, which one clean `make -k signoff` from a clean clone will
 make, then `make release` of all four configurations and `make handoff-eco`. The figures in
 the table's release 1.2 column are this working tree's, not a clean run's
