@@ -144,8 +144,8 @@ minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
 17 minutes 19 seconds on the idle machine (17 minutes 44 seconds at `5406314` beside the
 lane's record run on 8 cores), and the CI run that landed `a646830` reported 16 minutes 29
 seconds. At `3a940a7`, which adds the ECO configurations' lock, design and testbench checks
-(`make eco-bench`), it took 19 minutes 30 seconds beside two sign-off runs. The mutants are its
-longest part.
+(`make eco-bench`), it took 19 minutes 30 seconds beside two sign-off runs, and at `74302b2` 14 minutes 29
+seconds on the otherwise idle machine. The mutants are its longest part.
 
 The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the sign-off
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
