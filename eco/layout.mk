@@ -150,7 +150,7 @@ eco-paths:
 	cat $(ECO_CHECKS_DIR)/paths/*_FF.txt
 
 eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco flat-timing-eco clock-check-eco \
-  power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco
+  power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco eco-paths
 
 .PHONY: check-floorplan-eco repair-census-eco eco-paths eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
   scan-flush-top-eco gating-eco vt-mix-eco
