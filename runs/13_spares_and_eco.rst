@@ -293,5 +293,67 @@ after the renewal is still to be made.
           POWER RATIO PASS: cells of the top and its lanes, idle is 8.43% of sustained (at most 15%)
 
 CI from a clean clone of ``3a940a7`` with an empty HOME passed in 19 minutes 30 seconds, beside
-two sign-off runs. Not yet run: one clean ``make -k signoff`` of the base and the ECO from a
-clean clone, ``make release`` of the four configurations, and ``make handoff-eco``.
+two sign-off runs.
+
+Clean sign-off of ``9423b74``
+-----------------------------
+
+On a replaced machine, with an empty build folder and a checkout of ``9423b74`` whose tree
+equalled the commit, beside the locked copies so that ``lock`` ran at every configuration, one
+``make -k signoff`` built the base of both levels from the RTL to GDS, signed both off, ran
+every own check of the base and the unit tests, applied the ECO to both routed bases, rebuilt
+the lane ECO's views, signed off both ECO configurations and ran every own check on the ECO's
+layouts. It exited 0 after 112 minutes 7 seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_lane_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS fec_top_eco: 32 passed; not applicable: antenna, rebuilt
+   base   REPAIR CENSUS PASS, REPAIR PATHS PASS (both levels), SCAN FLUSH PASS (8 and 35 chains)
+          GATING PASS (block 16,792 of 16,826, 99.8%), VT MIX PASS (SLVT 0%)
+          FLAT TIMING PASS: 6 mode and corner runs, every slack at least 0 ps
+          CLOCK CHECK PASS: 4 mode and corner runs within every limit
+          POWER RATIO PASS: cells of the top and its lanes, idle is 8.42% of sustained (at most 15%)
+          RESET-X PASS, FLOORPLAN CHECK PASS (both levels), UNIT TESTS PASS (21 runs)
+   ECO    SCAN FLUSH PASS (8 and 35 chains), GATING PASS, VT MIX PASS
+          FLAT TIMING PASS: 6 mode and corner runs, every slack at least 0 ps
+          CLOCK CHECK PASS: 4 mode and corner runs within every limit
+          POWER RATIO PASS: cells of the top and its lanes, idle is 8.43% of sustained (at most 15%)
+          RESET-X PASS, FLOORPLAN CHECK PASS (both levels), REPAIR CENSUS PASS (both levels)
+
+``make eco-paths`` was not part of ``make eco-layout-checks`` at ``9423b74``; it ran by hand on
+this build afterwards and passed at both levels, SS and FF (no rising-to-rising ``clk_ring``
+path through a used spare, no negative slack; the least is +34.1 ps of hold at FF in the lane),
+and ``6028f15`` adds it to that target. Every figure of the four sign-off reports equals its row
+in ``runs/signoff.csv`` (compared figure by figure), and each run's record check passed, so
+``make record`` was not needed. Flat timing gives setup +38.9 ps (``func`` at SS, ``u_buffer0``'s
+``word_first_q`` to ``read_damaged``) and hold +16.0 ps (``shift`` at FF, ``scan_in[2]`` to a
+lane FIFO queue entry's scan input), as in the working tree's runs above; the clock check's
+table is the same to the tenth of a picosecond (top ``clk_core`` 299.9 to 342.5 ps at SS, lane
+pins 3.1 ps, ``clk_core`` across the hierarchy 53.8 ps).
+
+``make release-base`` then ran the release bars of the base at both levels side by side, beside
+the ECO part of the sign-off, in 26 minutes 13 seconds:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make release-eco`` then ran the release bars of both ECO configurations side by side on the
+same build, in 32 minutes 22 seconds, after ``make handoff`` and ``make handoff-eco`` below:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS fec_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Their figures equal the sign-off runs'. Release 1.2 is declared at the commit that records
+these runs, tagged ``v1.2``.
+
+``make handoff`` built the base's hand-off set in 20 seconds and ``make handoff-eco`` the ECO's
+in 25; the pin orders of both levels' ECO DEFs equal the committed ``doc/pin_order_fec_lane.rst``
+and ``doc/pin_order_fec_top.rst`` (``cmp`` in that target), as the base's do. ``make trunk-plan``
+left ``runs/trunk_plan.rst`` unchanged.

@@ -20,20 +20,17 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
-Release 1.2 is in progress and not yet declared. Its base carries spare cells at both levels,
-and its one change of function, counters that clear on read (CONTROL bit `clear_on_read` at
-both ring nodes), is made on those spares in the metal layers alone, with the RTL, testbench
-and their patches in `eco/` ([Release 1.2](#release-12)). From this working tree's build at
-`3a940a7`'s inputs: SIGNOFF PASS `fec_lane`; `fec_top` passed every check but its record, whose
-cell area the spares moved by 2.05%; `fec_lane_eco` passed every check but its record, which
-had no row yet; `fec_top_eco` passed every check but levels, which reads the lane ECO's failed
-report. `signoff run --record` has since renewed the figures of all four configurations in
-`runs/signoff.csv`, a whole lane run after it passed again with its record check, and every own
-check of the base and the ECO passed. Still open: a whole sign-off run of each
-configuration after that renewal, which one clean `make -k signoff` from a clean clone will
-make, then `make release` of all four configurations and `make handoff-eco`. The figures in
-the table's release 1.2 column are this working tree's, not a clean run's
-([runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)).
+Release 1.2 is signed off and declared, tagged `v1.2` ([Release 1.2](#release-12)). Its base carries spare cells at both levels, and its one
+change of function, counters that clear on read (CONTROL bit `clear_on_read` at both ring
+nodes), is made on those spares in the metal layers alone, with the RTL, testbench and their
+patches in `eco/` ([Release 1.2](#release-12)). On a replaced machine, one `make -k signoff` of
+`9423b74` with an empty build folder, beside the locked copies, exited 0 after 112 minutes 7
+seconds: SIGNOFF PASS `fec_lane` (27 checks), `fec_top` (30), `fec_lane_eco` (30) and
+`fec_top_eco` (32), every own check of the base and of the ECO passed, and every figure of the
+four reports equals `runs/signoff.csv`, so no `make record` was needed. `make eco-paths`, which
+that target did not yet run, passed on the same build. `make release` then passed the release bars of all four configurations (base 26 minutes 13 seconds, ECO 32 minutes 22 seconds, each pair side by side). `make handoff`
+and `make handoff-eco` built both hand-off sets, with the pin orders of both levels unchanged
+by the ECO ([runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)).
 
 Release 1.1 (commit `a646830`, tag `v1.1`) is signed off; see [Release 1.1](#release-11).
 Release 1.0 (commit `3e6c923`, tag `v1.0`) stays signed off and buildable; see
@@ -59,9 +56,9 @@ folder gave the sign-off command no locked copies to compare, so the two sign-of
 `lock` as not applicable; the lock check on the same clone passed at both levels, and the
 release runs ran and passed it. `signoff/pending` holds no row, and nothing is open.
 
-The release 1.1 figures below are its clean run's, and release 1.0's come from its clean runs. The release 1.2 figures come from this working tree's sign-off runs of the base and the ECO at `3a940a7`'s inputs (runs/13_spares_and_eco.rst); where the ECO's differ from the base's, both are given.
+The release 1.1 figures below are its clean run's, and release 1.0's come from its clean runs. The release 1.2 figures come from the clean sign-off runs of `9423b74`, base and ECO (runs/13_spares_and_eco.rst), which equal the working tree's earlier runs; where the ECO's differ from the base's, both are given.
 
-| Target (the specification's) | Limit | Release 1.0 | Release 1.1 | Release 1.2, working tree | Run |
+| Target (the specification's) | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
 | Lane delivered rate | at least 53.0 Gb/s | 53.139 Gb/s (slowest lane) | 53.139 Gb/s | 53.139 Gb/s, base and ECO | top sign-off, workload run |
 | Latency, last word in to first word out | at most 94 core cycles | 74 cycles (worst codeword, P = 8) | 74 cycles | 74 cycles, base and ECO | top sign-off, workload run |
@@ -102,7 +99,7 @@ What is closed: the reference model, the RTL of every unit, the top-level testbe
 constraints of both levels in both modes, both levels routed to GDS with the lanes on a port
 strip where every south port has a top buffer and a wire, the top's grid fed at the
 specification's 40 µm points, and the whole sign-off, release runs and hand-off set of
-release 1.0 and of release 1.1. For release 1.2 the points above under Status are open.
+release 1.0, release 1.1 and release 1.2 (base with spares and the clear-on-read ECO). `signoff/pending` holds no row.
 
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and
 [doc/verification.rst](doc/verification.rst). In release 1.1 the flat hold margin is 1.3 ps in the shift mode at FF, from the top node's `ring_out_data[0]` to `scan_out[32]` (3.4 ps in release 1.0), and the top's clk_core insertion at SS is 349.1 ps, 0.9 ps under its 350 ps cap; release 1.2's base gives +16.0 ps and 342.5 ps. The top's setup slack fell from +111.6 to +50.0 ps with the counters kept in their columns, and to +39.4 ps with the spares. Release 1.2's lane holds by only +3.1 ps (`scan_in[0]` to a FIFO entry's scan input, shift mode at FF), and a clear-on-read frame cut short after its command byte loses the count that it took, as the interface states. The lane's netlist fills the frozen outline to 54.6% at the floorplan, against 54.0% in release 1.0, within the floorplan check's one point: the ring's falling-edge copies add about 34 µm² of flops, although the routed cell area falls. The grid's via arrays of 32 nm cuts in
@@ -177,7 +174,7 @@ another variant; the default is 8.
 
 ## Release 1.2
 
-Release 1.2 is not yet declared. It is release 1.1's design with spare cells in the base layers
+Release 1.2 is tagged `v1.2`: the commit that records its clean runs of `9423b74`, whose design, constraint, flow and Makefile inputs it keeps apart from adding `make eco-paths` to `make eco-layout-checks` (`6028f15`). It is release 1.1's design with spare cells in the base layers
 of both levels and one change made on them in the metal layers alone: with CONTROL bit
 `clear_on_read` set (bit 5 of a lane's CONTROL, bit 2 of the top's), a read of a counter returns
 its value and clears it at the same edge, so that no event is lost between a read and a clearing
@@ -205,6 +202,15 @@ all four configurations, `make record` renews all four in `runs/signoff.csv`, an
 committed ones. The lane after the ECO, with its spare groups in cyan:
 [runs/pictures/fec_lane_release_1_2_eco.png](runs/pictures/fec_lane_release_1_2_eco.png). The pin orders that the base's and the ECO's DEFs give at both levels equal the
 committed `doc/pin_order_*.rst`.
+
+To rebuild it from a clean checkout of `v1.2`, with the tools in
+[tools/README.rst](tools/README.rst) and the sign-off command installed:
+
+    make -k signoff      # base of both levels to GDS, the ECO on it, four sign-off runs, every own check
+    make release         # the release bars of all four configurations
+    make trunk-plan      # the trunk plan from the clock check
+    make handoff         # the base's hand-off set, under build/handoff
+    make handoff-eco     # the ECO's hand-off set, which fails if a pin order moved
 
 ## Release 1.1
 
