@@ -357,3 +357,29 @@ these runs, tagged ``v1.2``.
 in 25; the pin orders of both levels' ECO DEFs equal the committed ``doc/pin_order_fec_lane.rst``
 and ``doc/pin_order_fec_top.rst`` (``cmp`` in that target), as the base's do. ``make trunk-plan``
 left ``runs/trunk_plan.rst`` unchanged.
+
+Repeat of the clean sign-off at ``v1.2``
+----------------------------------------
+
+On another replaced machine (15 cores of a 2.0 GHz Xeon), with an empty build folder and a
+checkout of ``1caed5a`` (tag ``v1.2``) whose tree equalled the commit, beside the locked copies,
+one ``make -k signoff`` exited 0 after 3 hours 35 minutes (17:59:48 to 21:34:49). The layout
+flows took minutes; the four sign-off runs, one after another, took 29.8, 38.6, 38.0 and 51.4
+minutes, against 112 minutes for the whole target on the machine of the run above. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS fec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fec_lane_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   SIGNOFF PASS fec_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Every own check of the base and of the ECO passed, ``make eco-paths`` included (least +34.1 ps
+of hold at FF, the lane's ``ring_in_data[0]`` to ``u_ring_node/read_value[5]`` through
+``spare_ring_node_01_oai21_0``). The 72 figures of ``runs/signoff.csv`` equal the four reports'
+(compared figure by figure). Flat timing gives +38.9 ps of setup on the base and the ECO, and
++16.0 ps (base) and +15.8 ps (ECO) of hold, as above; the power ratio is 8.42% on the base and
+8.43% on the ECO; the clock check gives the top's ``clk_core`` at SS 299.9 to 342.5 ps on the base
+and 299.8 to 342.4 ps on the ECO, with the lane pins within 3.1 and 2.5 ps. ``make handoff`` and ``make handoff-eco`` took 40 seconds
+together, with both levels' pin orders equal to the committed tables, and ``make trunk-plan``
+left ``runs/trunk_plan.rst`` unchanged. The release bars were not run again on this build.

@@ -679,6 +679,66 @@ beside this table give the paths, the cause and the fix.
      - n/a
      - n/a
      - 13_spares_and_eco
+   * - Clean sign-off, commit 9423b74 (release 1.2)
+     - fec_lane, fec_lane_eco
+     - GDS, whole sign-off (PASS, both)
+     - +55.1
+     - 0.0
+     - +3.1
+     - 0
+     - 0
+     - 6,591.6
+     - 13_spares_and_eco
+   * - Clean sign-off, commit 9423b74 (release 1.2)
+     - fec_top, fec_top_eco
+     - GDS, whole sign-off (PASS, both)
+     - +39.4
+     - 0.0
+     - +17.6
+     - 0
+     - 0
+     - 1,535.9
+     - 13_spares_and_eco
+   * - Clean sign-off, commit 9423b74 (release 1.2)
+     - flat, base and ECO
+     - flat timing PASS, clock check PASS
+     - +38.9
+     - 0.0
+     - +16.0, +15.8
+     - n/a
+     - n/a
+     - n/a
+     - 13_spares_and_eco
+   * - Release runs, commit 9423b74 (release 1.2)
+     - fec_lane, fec_top, fec_lane_eco, fec_top_eco
+     - signoff run --release (PASS, all four)
+     - +55.1, +39.4
+     - 0.0
+     - +3.1, +17.6
+     - 0
+     - 0
+     - n/a
+     - 13_spares_and_eco
+   * - Clean sign-off repeated, commit 1caed5a (tag v1.2)
+     - fec_lane, fec_top, fec_lane_eco, fec_top_eco
+     - GDS, whole sign-off (PASS, all four)
+     - +55.1, +39.4
+     - 0.0
+     - +3.1, +17.6
+     - 0
+     - 0
+     - 6,591.6, 1,535.9
+     - 13_spares_and_eco
+   * - Clean sign-off repeated, commit 1caed5a (tag v1.2)
+     - flat, base and ECO
+     - flat timing PASS, clock check PASS
+     - +38.9
+     - 0.0
+     - +16.0, +15.8
+     - n/a
+     - n/a
+     - n/a
+     - 13_spares_and_eco
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's

@@ -30,7 +30,11 @@ seconds: SIGNOFF PASS `fec_lane` (27 checks), `fec_top` (30), `fec_lane_eco` (30
 four reports equals `runs/signoff.csv`, so no `make record` was needed. `make eco-paths`, which
 that target did not yet run, passed on the same build. `make release` then passed the release bars of all four configurations (base 26 minutes 13 seconds, ECO 32 minutes 22 seconds, each pair side by side). `make handoff`
 and `make handoff-eco` built both hand-off sets, with the pin orders of both levels unchanged
-by the ECO ([runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)).
+by the ECO ([runs/13_spares_and_eco.rst](runs/13_spares_and_eco.rst)). On another replaced
+machine, one `make -k signoff` of `1caed5a` (tag `v1.2`) from an empty build folder passed
+again at all four configurations, with every own check passing and every figure of
+`runs/signoff.csv` unchanged, in 3 hours 35 minutes there; the release bars were not run again
+on that build.
 
 Release 1.1 (commit `a646830`, tag `v1.1`) is signed off; see [Release 1.1](#release-11).
 Release 1.0 (commit `3e6c923`, tag `v1.0`) stays signed off and buildable; see
