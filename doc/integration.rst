@@ -141,14 +141,14 @@ your grid above M7 adds to these figures.
 Clocks
 ======
 
-===========================  ======================  =========  ================  ========================
-Clock                        ``func``                ``shift``  Uncertainty (ps)  Pin
-                                                                setup, hold
-===========================  ======================  =========  ================  ========================
-``clk_core``                 1.125 GHz (888 ps)      100 MHz    27, 8             North edge, centre
-``clk_rx0`` to ``clk_rx3``   664.0625 MHz (1505 ps)  100 MHz    45, 45            South edge, under lane N
-``clk_ring``                 100 MHz (10 ns)         100 MHz    300, 300          West edge
-===========================  ======================  =========  ================  ========================
+===========================  ==================================  =========  ================  ========================
+Clock                        ``func``                            ``shift``  Uncertainty (ps)  Pin
+                                                                            setup, hold
+===========================  ==================================  =========  ================  ========================
+``clk_core``                 1.125 GHz ± 100 ppm (888 ps)        100 MHz    27, 8             North edge, centre
+``clk_rx0`` to ``clk_rx3``   664.0625 MHz ± 100 ppm (1505 ps)    100 MHz    45, 45            South edge, under lane N
+``clk_ring``                 100 MHz (10 ns)                     100 MHz    300, 300          West edge
+===========================  ==================================  =========  ================  ========================
 
 All clocks are asynchronous to each other. The ``shift`` mode is described
 under `Scan`_.

@@ -690,7 +690,10 @@ when it sees the request and acknowledges it. A write made while an earlier
 value is still unacknowledged (for example while ``clk_rx`` is stopped) is
 held and sent as soon as the acknowledge returns, so the last value written
 always reaches ``clk_rx``. A value written in between can be skipped. The
-lane applies the copy at the next marker it accepts. clear_on_read is not
+copy changes within 2 ``clk_ring`` cycles plus 4 ``clk_rx`` cycles after byte 2
+of the write has passed the node, or after the node has seen the acknowledge
+of an earlier value that was still waiting. The lane applies the copy at the
+next marker it accepts. clear_on_read is not
 copied, because only the ring node uses it. ``rst_ring_n`` is also
 synchronized into ``clk_rx``, where it returns the copy to its reset value
 together with the ring register. After a ring reset the node offers the reset
@@ -724,7 +727,8 @@ synchronizer, and the FIFO can then deliver entries that hold no word.
    * - ``rst_rxN_n``
      - Lane N discards all words. The codeword that was arriving is dropped,
        and counted in DROPPED if it had reached the core side. Codewords
-       already fully received are still delivered on ``macN``.
+       already fully received are still delivered on ``macN``. The
+       ``clk_rx`` copy of the lane's CONTROL is kept.
      - The first word is only seen, to set the precoding and flag history,
        and is never taken as a marker. A marker on the second word is
        accepted.
@@ -732,7 +736,9 @@ synchronizer, and the FIFO can then deliver entries that hold no word.
      - All lanes discard their words and hold their FIFOs empty. ``macN``
        outputs are 0 with ``macN_valid`` low. Codewords in flight and in the
        buffers are lost. Ring reads of the counters fed from ``clk_core``
-       return 0.
+       return 0 from the first falling ``clk_ring`` edge after the pin falls.
+       A read taken before that edge returns the count from before the
+       reset. The ``clk_rx`` copy of each lane's CONTROL is kept.
      - As for ``rst_rxN_n``, a marker is accepted on the second word after
        the reset ends in ``clk_rx`` at the earliest. ``macN_valid`` stays low
        until the first codeword after the reset has been decoded.
@@ -807,8 +813,13 @@ Requests that meet
        a word has been seen since the exit. Otherwise the lane waits for the
        next marker.
    * - ``low_power`` and ``enable`` change together
-     - Both are applied at the same marker. The lane accepts the codeword
-       only with ``low_power`` = 0 and ``rx_enable`` = 1.
+     - The two bits cross one by one, so for a few ``clk_rx`` cycles a lane
+       can see one bit's new value beside the other's old one. A marker in
+       those cycles that sees ``low_power`` = 0 and ``rx_enable`` = 1 can be
+       accepted. Its codeword is delivered whole, and the lane stops at the
+       next marker. A write from both 0 to both 1 can do this, and so can a
+       write from both 1 to both 0. To avoid it, change ``enable`` only in a
+       write that keeps ``low_power`` at 1.
    * - A stop request while the lane has no open codeword
      - The lane stops at once, without waiting for a marker.
    * - A marker while a codeword is open (early marker)

@@ -649,12 +649,12 @@ Clocks
      - Uncertainty setup, hold
      - Used by
    * - ``clk_core``
-     - 1.125 GHz (0.888 ns)
+     - 1.125 GHz ± 100 ppm (0.888 ns)
      - Port PLL, north edge center
      - 27 ps, 8 ps
      - Lane decode pipelines, top
    * - ``clk_rx0`` to ``clk_rx3``
-     - 664.0625 MHz (1.505 ns)
+     - 664.0625 MHz ± 100 ppm (1.505 ns)
      - DSP, south edge under lane N
      - 45 ps, 45 ps
      - Lane N front end, FIFO write side
@@ -907,14 +907,15 @@ it is in reset.
        first word. Codewords already fully received finish and are
        delivered. Lane N restarts at the first marker after one word has been
        seen, once both sides are out of reset. The other lanes are not
-       affected.
+       affected. The ``clk_rx`` copy of the lane's CONTROL is kept.
    * - ``rst_core_n``
      - All ``clk_core`` logic in the top and the lanes is cleared. SRAM
        contents are treated as empty, and the MAC outputs are 0 with valid
        low. The reset is synchronized into each ``clk_rxN``, where the write
        sides hold the FIFOs empty until it ends. The counters fed from
        ``clk_core`` restart at 0. Each lane restarts at the first marker after
-       one word has been seen.
+       one word has been seen. The ``clk_rx`` copy of each lane's CONTROL is
+       kept.
    * - ``rst_ring_n``
      - The ring nodes and registers return to their reset values (erase limit
        14, ``low_power`` 0, ``enable`` 1), and the counters read 0. Each lane

@@ -387,10 +387,11 @@ CI runs both release 1.2 configurations with ``--only lock,design,bench``
 Own checks
 ==========
 
-CI runs the project's checks that the sign-off command does not make, on the placed
-netlists: a four-state simulation in which no MAC or ring control output is unknown after
-the full reset or after each reset alone, a scan flush through every chain, the gated
-share of clk_core flops, and the SLVT share. The checks that need the routed layouts run
+CI runs the project's checks that the sign-off command does not make: on the top's RTL, a
+four-state simulation in which no MAC or ring control output is unknown after the full
+reset or after each reset alone, with the kit's models for the instantiated clock gate and
+OR cells, and on the placed netlists a scan flush through every chain, the gated share of
+clk_core flops, and the SLVT share. The checks that need the routed layouts run
 with ``make layout-checks`` once both levels have a sign-off run: the scan flush on the
 routed netlists, the gated share and SLVT share again, flat timing, the clock targets
 and the idle-power ratio. Their figures are

@@ -136,8 +136,8 @@ coverage and mutant checks (three runs side by side), the same lock, design and 
 checks of release 1.2's ECO configurations, the lane's flow through global
 placement with its constraint, macro and supply checks, the equivalence of that netlist
 with the RTL, the sign-off command's early checks on both levels, the floorplan and scan
-check, and the project's own checks on the placed netlists (reset from an unknown state,
-scan flush, gated-flop share, Vt mix). From a clean clone with an empty HOME on this
+check, and the project's own checks: reset from an unknown state on the top's RTL, and
+scan flush, gated-flop share and Vt mix on the placed netlists. From a clean clone with an empty HOME on this
 machine's 15 cores, idle otherwise, it took 16 minutes 14 seconds at commit `5e52ad5`, with
 the testbench and mutant run on 10 cores and coverage on 2 beside the layout's steps (20
 minutes 2 seconds at `3e6c923`, with that run on 6 cores; records in
