@@ -414,7 +414,7 @@ FLAT_INPUTS := --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_full --top
   --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --extra-sdc constraints/ring_duty.sdc --out $(FLAT_DIR)
 
 clock-check:
 	$(PYTHON) scripts/clock_check.py $(FLAT_INPUTS) --out $(FLAT_DIR)
@@ -427,7 +427,7 @@ trunk-plan: clock-check
 flat-trial: $(TOP_RESULTS)/5_1_grt.odb
 	$(PYTHON) scripts/flat_timing.py --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_full --no-top-spef \
 	  --top-db $< --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4 \
-	  --extra-sdc constraints/fec_top.flat.sdc --out $(FLAT_DIR)/trial
+	  --extra-sdc constraints/fec_top.flat.sdc --extra-sdc constraints/ring_duty.sdc --out $(FLAT_DIR)/trial
 
 # Gated share and Vt mix again on the routed netlists, with the trees and repair buffers
 gating-final: $(TOP_RESULTS)/6_final.gds $(LANE_VIEWS)/fec_lane.lef
@@ -465,8 +465,27 @@ repair-census: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	  --sdc $(TOP_RESULTS)/6_final.sdc --slow-macro-lib $(TOP_LANE_VIEWS)/fec_lane_slow.lib \
 	  --fast-macro-lib $(TOP_LANE_VIEWS)/fec_lane_fast.lib --rst $(CENSUS_DIR)/fec_top_paths.rst
 
+# clk_ring with its shortest allowed phase: the worst paths between its edges as each sign-off run
+# times them, and the pulse widths with each phase in turn at that length, at SS and FF in both
+# modes, four sessions side by side. $(1): suffix of the runs' folders, $(2): report folder
+RING_PHASE_PS := 3000
+
+define ring_phase
+	mkdir -p $(2)
+	for level in fec_lane fec_top; do for mode in func shift; do for corner in SS FF; do for part in paths pulse; do \
+	  echo $$level $$mode $$corner $$part; done; done; done; done | \
+	xargs -P 4 -L 1 sh -c 'name=$$0_$$1_$$2_$$3; RING_SIGNOFF_RUN=$(SIGNOFF_RUNS)/$$0$(1) RING_MODE=$$1 RING_CORNER=$$2 \
+	  RING_PART=$$3 RING_PHASE_PS=$(RING_PHASE_PS) RING_REPORT=$(2)/$$name.txt \
+	  openroad -no_splash -no_init -exit $(PROJECT_DIR)/scripts/ring_phase.tcl > $(2)/$$name.log 2>&1 \
+	  && tail -n 1 $(2)/$$name.log || { tail -n 4 $(2)/$$name.log; exit 1; }'
+	cat $(2)/*.txt
+endef
+
+ring-phase:
+	$(call ring_phase,_full,$(CHECKS_DIR)/ring_phase)
+
 layout-checks: repair-census scan-flush-lane-final scan-flush-top-final gating-final vt-mix-final flat-timing clock-check \
-  power-ratio
+  power-ratio ring-phase
 
 signoff: signoff-lane signoff-top layout-checks reset-x check-floorplan unit-tests eco-signoff
 
@@ -507,7 +526,7 @@ record:
 	signoff run signoff/fec_lane_eco.toml --record -j $(THREADS) --out $(SIGNOFF_RUNS)/fec_lane_eco_record
 	signoff run signoff/fec_top_eco.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_RUNS)/fec_top_eco_record
 
-.PHONY: repair-census signoff-lane signoff-top release release-base release-eco record eco-signoff flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
+.PHONY: ring-phase repair-census signoff-lane signoff-top release release-base release-eco record eco-signoff flat-timing clock-check trunk-plan flat-trial gating-final vt-mix-final power-ratio layout-checks signoff
 
 # Hand-off views of the top: LEF, and Liberty for each corner in a session of its own, with the
 # lanes and SRAMs by their views of that corner
@@ -566,7 +585,7 @@ handoff: $(LANE_VIEWS)/fec_lane.lef $(TOP_VIEWS)/fec_top.lef
 	  for corner in $(SPEF_CORNERS); do \
 	    cp $(SIGNOFF_RUNS)/$${level}_full/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/ring_duty.sdc $(HANDOFF)/$$level/; \
 	done
 	$(PYTHON) scripts/pin_order.py --def $(LANE_RESULTS)/6_final.def --level fec_lane --sdc constraints/fec_lane.func.sdc \
 	  --out $(HANDOFF)/fec_lane/pin_order_fec_lane.rst --csv $(HANDOFF)/fec_lane/pin_order_fec_lane.csv

@@ -82,7 +82,7 @@ ECO_FLAT_INPUTS := --tool "$(LAYOUT_TCL)" --lane $(SIGNOFF_RUNS)/fec_lane_eco_fu
   --platform $(FLOW_HOME)/platforms/asap7 --vt $(SYNTH_VT) --threads 4
 
 flat-timing-eco:
-	$(PYTHON) scripts/flat_timing.py $(ECO_FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --out $(ECO_CHECKS_DIR)/flat
+	$(PYTHON) scripts/flat_timing.py $(ECO_FLAT_INPUTS) --extra-sdc constraints/fec_top.flat.sdc --extra-sdc constraints/ring_duty.sdc --out $(ECO_CHECKS_DIR)/flat
 
 clock-check-eco:
 	$(PYTHON) scripts/clock_check.py $(ECO_FLAT_INPUTS) --out $(ECO_CHECKS_DIR)/flat
@@ -149,10 +149,14 @@ eco-paths:
 	done
 	cat $(ECO_CHECKS_DIR)/paths/*_FF.txt
 
-eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco flat-timing-eco clock-check-eco \
-  power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco eco-paths
+# clk_ring's shortest phase on the ECO's sign-off runs
+ring-phase-eco:
+	$(call ring_phase,_eco_full,$(ECO_CHECKS_DIR)/ring_phase)
 
-.PHONY: check-floorplan-eco repair-census-eco eco-paths eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
+eco-layout-checks: scan-flush-lane-eco scan-flush-top-eco gating-eco vt-mix-eco flat-timing-eco clock-check-eco \
+  power-ratio-eco reset-x-eco check-floorplan-eco repair-census-eco eco-paths ring-phase-eco
+
+.PHONY: ring-phase-eco check-floorplan-eco repair-census-eco eco-paths eco-layout-checks signoff-lane-eco signoff-top-eco flat-timing-eco clock-check-eco power-ratio-eco reset-x-eco scan-flush-lane-eco \
   scan-flush-top-eco gating-eco vt-mix-eco
 
 # Views of the top after the ECO, with the lane ECO's views, one corner a session
@@ -192,7 +196,7 @@ handoff-eco: $(LANE_ECO_VIEWS)/fec_lane.lef $(TOP_ECO_VIEWS)/fec_top.lef
 	  for corner in $(SPEF_CORNERS); do \
 	    cp $(SIGNOFF_RUNS)/$${level}_eco_full/parasitics/$$corner.spef $(HANDOFF_ECO)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_ECO)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/ring_duty.sdc $(HANDOFF_ECO)/$$level/; \
 	done
 	$(PYTHON) scripts/pin_order.py --def $(LANE_ECO_RESULTS)/6_final.def --level fec_lane --sdc constraints/fec_lane.func.sdc \
 	  --out $(HANDOFF_ECO)/fec_lane/pin_order_fec_lane.rst --csv $(HANDOFF_ECO)/fec_lane/pin_order_fec_lane.csv

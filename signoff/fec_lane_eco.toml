@@ -10,11 +10,11 @@ gds = "build/fec_lane/results/asap7/fec_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fec_lane.func.sdc"]
+sdc = ["constraints/fec_lane.func.sdc", "constraints/ring_duty.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fec_lane.shift.sdc"]
+sdc = ["constraints/fec_lane.shift.sdc", "constraints/ring_duty.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,11 +10,11 @@ gds = "build/fec_top/results/asap7/fec_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fec_top.func.sdc"]
+sdc = ["constraints/fec_top.func.sdc", "constraints/ring_duty.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fec_top.shift.sdc"]
+sdc = ["constraints/fec_top.shift.sdc", "constraints/ring_duty.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
