@@ -9,7 +9,8 @@ review of the port strip under the lanes, R19 to R23 from a review of the two-ph
 register ring and the mode-aware timing views (see "Shiprock-FEC specification", sections
 "Register ring timing" and "Port budgets"), and R24 to R31 from the review of release 1.2's
 spare cells and its clear-on-read change (sections "Spare cells" and "Counters and
-crossings"). The ``+clear_on_read`` runs named there are the release 1.2 testbench's, which
+crossings"), and R32 from the timing of the ring clock's duty cycle (section "Register
+ring timing"). The ``+clear_on_read`` runs named there are the release 1.2 testbench's, which
 the ECO's patches add to six of the twelve runs.
 
 The last column names what covers each case. Bench runs are the runs of the
@@ -359,3 +360,15 @@ routed layouts (``make clock-check``, ``gating-final`` and ``power-ratio``).
      - Repair holds these ports against the latest rising ``clk_ring`` register, which
        arrives no earlier than any register near the mean.
      - Top sign-off slack; flat timing.
+   * - R32
+     - The integration notes allowed either phase of ``clk_ring`` to be as short as 2.5 ns,
+       while every ``create_clock`` of it had a 50% waveform, so each path from one edge
+       to the other was timed with 4.7 ns where that rule leaves 2.2 ns. Timed at 2.5 ns,
+       the top node's read of an OVERFLOW count (2.5 ns at SS) misses by 0.39 ns, and a
+       ring node would take a wrong byte.
+     - high
+     - The rule becomes a phase of at least 3 ns, and ``constraints/ring_duty.sdc`` times
+       every such path at that length for setup and hold in both modes of both levels,
+       in sign-off, flat timing and the hand-off. The read keeps 109 ps at SS.
+     - Sign-off slack of all four configurations; flat timing; ``make ring-phase`` and
+       ``ring-phase-eco`` (paths and pulse widths at a 3 ns phase).

@@ -351,10 +351,14 @@ The bit fields, reset values and counter behaviour are in the interface
 The ring's logic uses both edges of ``clk_ring``: each register-to-register path runs
 from one edge to the other, so that the 300 ps of hold uncertainty needs no hold cells
 (specification, Register ring timing). Drive ``clk_ring`` with each phase at least
-2.5 ns long. In the first layout of release 1.1 the tightest half-period path, into the
-top node's read value, needed about 1.8 ns at SS with the uncertainty. Only the ring's ports and the ring chains' scan ports keep hold cells, about
-300 ps behind each input and ahead of each output, since their budgets leave no edge to
-take or launch them on.
+3 ns long in both modes, a duty cycle from 30% to 70% at 100 MHz. The constraints time
+every path from one edge to the other at a 3 ns phase (``constraints/ring_duty.sdc``,
+which the hand-off set carries beside each mode's SDC). The tightest, the top node's read
+of an OVERFLOW count, keeps 109 ps at SS in the sign-off of release 1.2's layouts at
+commit ``6806ede`` (runs/14_ring_phase.rst), and would miss by about 0.4 ns with 2.5 ns
+phases. Only the ring's ports and the ring chains' scan ports keep hold cells,
+about 300 ps behind each input and ahead of each output, since their budgets leave no
+edge to take or launch them on.
 
 
 Scan

@@ -746,9 +746,9 @@ synchronizer, and the FIFO can then deliver entries that hold no word.
      - The ring passes nothing and ``ring_out_frame`` stays 0. A frame that
        meets a node in reset is lost. A node enters reset at the rising
        ``clk_ring`` edge after the first falling edge that follows the pin,
-       up to 1.5 periods after it falls, and a byte or write that it takes
-       before then is served. Registers return to their reset values
-       and counters read 0. The ``clk_rx`` copy of each lane's CONTROL also
+       up to one period and the low phase after it falls, and a byte or
+       write that it takes before then is served. Registers return to
+       their reset values and counters read 0. The ``clk_rx`` copy of each lane's CONTROL also
        returns to its reset value. Traffic continues.
      - A frame whose command byte reaches lane 0 in its first cycle out of
        reset is served. It meets each later node no earlier than that node's

@@ -659,7 +659,7 @@ Clocks
      - 45 ps, 45 ps
      - Lane N front end, FIFO write side
    * - ``clk_ring``
-     - 100 MHz (10 ns)
+     - 100 MHz (10 ns), each phase at least 3 ns
      - West edge
      - 300 ps, 300 ps
      - Register ring in the lanes and the top
@@ -1032,14 +1032,13 @@ way and the top's wire to a lane's scan pins, up to 0.5 ns, comes out of the
 slack that the other side leaves. The top's timing must therefore cover
 these paths whole, from flop to flop across both levels.
 
-The hop from lane 3 to the top node has half a period instead, because the
-top node takes lane 3's byte on the falling edge (see `Register ring
-timing`_). A lane that used its whole 5 ns would miss it by the 300 ps of
-uncertainty and the lane's own insertion. The top times the hop against the
-lane's view, in which ``ring_out_*`` leaves a flop through its hold buffers
-in about 1.1 ns at SS, so more than 3.5 ns remain. A lane whose
-``ring_out_*`` path grew past about 4.6 ns would need the top node to take
-the byte on the rising edge again.
+The hop from lane 3 to the top node has one phase of ``clk_ring`` instead,
+at least 3 ns, because the top node takes lane 3's byte on the falling edge
+(see `Register ring timing`_), so a lane that used its whole 5 ns would miss
+it. The top times the hop at a 3 ns phase against the lane's view, in which
+``ring_out_*`` leaves a flop through its hold buffers in about 1.0 ns at SS,
+and about 1.5 ns remain. A lane whose ``ring_out_*`` path grew past about
+2.5 ns would need the top node to take the byte on the rising edge again.
 
 The DSP inputs are the exception at the other end. The top has no register
 of ``clk_rxN``, so its budgets for ``rxN`` count from the ``clk_rxN`` edge at
@@ -1071,9 +1070,14 @@ needs about 300 ps of added delay, about nine hold buffers at the fast
 corner. The ring logic of both levels is therefore built in two phases.
 Every rising-edge register of ``clk_ring`` reads only ports and
 falling-edge registers, and every falling-edge register reads only
-rising-edge registers. A path from one edge to the other has half a period,
-5 ns, for setup and for hold alike, so its hold check is met by
-construction and the hold uncertainty leaves 4.7 ns.
+rising-edge registers. A path from one edge to the other has one phase of
+``clk_ring`` for setup and for hold alike, so its hold check is met by
+construction. Either phase may be as short as 3 ns, and
+``constraints/ring_duty.sdc`` times every such path at that length, with 2.3 ns
+of uncertainty in place of 300 ps, which leaves 2.7 ns. The longest, the top
+node's read of an OVERFLOW count through the Gray decode and the subtraction
+of the base, takes about 2.5 ns at SS. With 2.5 ns phases it would miss by
+about 0.4 ns.
 
 A rising-edge register that rising-edge logic reads has a falling-edge copy,
 ``NAME_fall``, and the logic reads the copy. The copy holds at each rising
@@ -1105,7 +1109,7 @@ enabled register.
      - Two rising-edge stages, asserted asynchronously, then a falling-edge
        stage that the ring's registers read (``reset_sync_fall``)
    * - Lane 3 to the top node
-     - The top node takes the byte on the falling edge, half a period after
+     - The top node takes the byte on the falling edge, one phase after
        lane 3 launched it, and its registers read that stage
    * - Scan shift on the ``clk_ring`` chains
      - Each hop runs from a scan flop through its falling-edge copy, or a
@@ -1115,13 +1119,14 @@ enabled register.
        and the scan ports of the ``clk_ring`` chains
      - Hold buffers, as below
 
-The second stage of a ``clk_ring`` synchronizer resolves for half a period,
-about 4.9 ns at 100 MHz, which is still far beyond the flop's resolution
-time. A value that crosses into ``clk_ring`` is seen one ``clk_ring`` cycle
-earlier than through two rising-edge stages. An asserted reset reaches the
-ring's registers through the falling-edge stage, so they enter reset at the
-rising edge after the next falling edge, up to 1.5 periods after the pin
-falls (through two rising-edge stages, at the next rising edge). A byte that
+The second stage of a ``clk_ring`` synchronizer resolves for one phase, at
+least about 2.9 ns, which is still far beyond the flop's resolution time. A
+value that crosses into ``clk_ring`` is seen one ``clk_ring`` cycle earlier
+than through two rising-edge stages. An asserted reset reaches the ring's
+registers through the falling-edge stage, so they enter reset at the rising
+edge after the next falling edge, up to one period and the low phase after
+the pin falls, 1.7 periods at most (through two rising-edge stages, at the
+next rising edge). A byte that
 a node takes before then is still passed on, and a write that it completes
 still takes effect. The release is seen on the same cycle as before.
 

@@ -425,8 +425,9 @@ parasitics that the sign-off command extracted at each level, each lane's into i
 instance. Each mode and corner runs in a session of its own, with that corner's LVT and
 RVT libraries and the SRAM's view, because several loaded corners mix their clock
 latencies. The constraints are the top's own for the mode, with every clock propagated,
-and ``constraints/fec_top.flat.sdc``, which bounds the lanes' crossings between
-``clk_ring`` and ``clk_rxN`` as the lane's own constraints do. The top's port budgets
+``constraints/fec_top.flat.sdc``, which bounds the lanes' crossings between
+``clk_ring`` and ``clk_rxN`` as the lane's own constraints do, and
+``constraints/ring_duty.sdc`` (see `Ring clock phase`_). The top's port budgets
 count from the mean arrival at the top's own registers, as in its own sign-off, where the
 lanes are blocks whose pins do not enter the mean. For ``clk_rxN``, which has no register
 at the top, the lanes' rx flops stand in. Counted instead from the mean over both levels,
@@ -488,6 +489,29 @@ gate's rising arc, and both modes count the same 16,842 ``clk_core`` sinks.
 Both scripts were seen to fail on a missing SPEF, a lane SPEF cut to half its nets, an
 empty netlist, a session limit of 8 s and tightened limits, and the clock check on a copy
 of the shift constraints that stops ``clk_core`` at lane gate 0.
+
+Ring clock phase
+----------------
+
+Either phase of ``clk_ring`` may be as short as 3 ns. Each ``create_clock`` keeps the 50%
+waveform, and ``constraints/ring_duty.sdc``, which every sign-off configuration, flat
+timing and the hand-off read after each mode's constraints, times every path from one
+edge of ``clk_ring`` to the other with 2.3 ns of uncertainty in place of 300 ps, for setup
+and hold. So the sign-off command's slack check and flat timing hold each such path at the
+worse end of the allowed duty. The synthesis and layout flow leave the file out, because
+the synthesizer maps the lane differently with it, and the base must stay as the
+metal-only ECO found it.
+
+The sign-off command judges pulse widths with the 50% waveform only. ``scripts/ring_phase.tcl``
+(``make ring-phase``, ``make ring-phase-eco``) loads each level's sign-off run in both
+modes at SS and FF. It reports the worst setup and hold path from rise to fall and from
+fall to rise as the run's constraints time them. In a second session, read without the
+exceptions because OpenSTA reports no pulse width on a clock that an exception starts
+from, it shortens the high phase and then the low phase to 3 ns, slows every other clock
+far beyond its own period, and takes the worst pulse width on ``clk_ring``. It fails on a
+pulse width below the cell's minimum and on any report that it cannot read. It was seen
+to fail with a phase of 40 ps, where the falling-edge synchronizer flops and the
+ring's reset synchronizer miss their pulse widths.
 
 Idle against sustained power
 ----------------------------

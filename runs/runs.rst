@@ -739,6 +739,36 @@ beside this table give the paths, the cause and the fix.
      - n/a
      - n/a
      - 13_spares_and_eco
+   * - Ring phase trial at 2.5 ns, timing only, inputs of v1.2
+     - fec_top
+     - signoff run --only timing (FAIL, SS, both modes)
+     - -391.0
+     - -2,051
+     - +17.6
+     - 0
+     - n/a
+     - 1,535.9
+     - 14_ring_phase
+   * - Sign-off with 3 ns ring phases, commit 6806ede
+     - fec_lane, fec_top, fec_lane_eco, fec_top_eco
+     - whole sign-off on release 1.2's layouts (PASS, all four)
+     - +55.1, +39.4
+     - 0.0
+     - +3.1, +17.6
+     - 0
+     - 0
+     - 6,591.6, 1,535.9
+     - 14_ring_phase
+   * - Sign-off with 3 ns ring phases, commit 6806ede
+     - flat, base and ECO
+     - flat timing PASS, clock check PASS, ring phase PASS
+     - +38.9
+     - 0.0
+     - +16.0, +15.8
+     - n/a
+     - n/a
+     - n/a
+     - 14_ring_phase
 
 Area is the synthesized cell area of the level's own cells (the top's includes its eight
 SRAMs). The hold misses come from clk_ring's 300 ps hold uncertainty on the ring's

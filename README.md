@@ -20,6 +20,19 @@ registers are in [doc/interface.rst](doc/interface.rst), the verification plan i
 
 ## Status
 
+The register ring's paths between the two edges of `clk_ring` are now timed at the shortest
+phase that the integration notes allow, which is 3 ns (a duty cycle from 30% to 70% at
+100 MHz), in every sign-off configuration, flat timing and both hand-off sets
+(`constraints/ring_duty.sdc`, [runs/14_ring_phase.rst](runs/14_ring_phase.rst)). The rule
+was 2.5 ns, at which the top node's read of an OVERFLOW count missed by 391 ps at SS. The
+synthesis and layout flow do not read that file, so release 1.2's layouts stand unchanged.
+One `make -k signoff` of `6806ede`, on a build folder emptied that session, exited 0 after
+217 minutes 45 seconds: SIGNOFF PASS `fec_lane` (27), `fec_top` (30), `fec_lane_eco` (30)
+and `fec_top_eco` (32), every own check of the base and the ECO passed, the new
+`make ring-phase` and `ring-phase-eco` among them, and every figure of `runs/signoff.csv`
+stands. The tightest ring path keeps +109.0 ps at SS (ECO +108.9), the lane's +653.9 ps.
+The release bars and the hand-off sets were not run again after this change.
+
 Release 1.2 is signed off and declared, tagged `v1.2` ([Release 1.2](#release-12)). Its base carries spare cells at both levels, and its one
 change of function, counters that clear on read (CONTROL bit `clear_on_read` at both ring
 nodes), is made on those spares in the metal layers alone, with the RTL, testbench and their
@@ -90,6 +103,7 @@ The release 1.1 figures below are its clean run's, and release 1.0's come from i
 | Coverage | 90% of lines and branches | 99.8% lines, 97.9% branches, no exclusion | 99.8% lines (1,060 of 1,062), 97.9% branches (323 of 330) | base as release 1.1; ECO lane 99.6% lines, 97.2% branches; ECO top 100% lines, 98.2% branches | top sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 16 of 20; lane 28 of 30 and 18 of 20 | top 29 of 30 and 16 of 20; lane 26 of 30 and 18 of 20 | base as release 1.1; ECO lane 26 of 30 and 18 of 20; ECO top 29 of 30 and 16 of 20 | lane and top sign-off, CI |
 | Scan flush | every chain, routed netlists | 35 chains of both levels flushed | 35 chains flushed | 35 chains, base and ECO (each ring chain one flop longer after the ECO) | scan flush, routed netlists |
+| Ring paths between the clock's edges, each phase at least 3 ns | 0 at sign-off | not timed | not timed | +109.0 ps top, +653.9 ps lane, at SS; ECO +108.9, +651.8 | sign-off at 6806ede, ring phase check |
 | Reset from an unknown state | no unknown control output | passes | passes | passes, base and ECO RTL | reset check, RTL (CI) |
 
 Release 1.0's figures come from its clean runs of `5c8b2c7` and `8633804` (records in
@@ -152,7 +166,8 @@ The whole sign-off is `make -k signoff`. It builds both levels to GDS, runs the 
 command on each (`build/signoff/fec_lane_full` on 8 cores, then
 `build/signoff/fec_top_full` on 10), then `make layout-checks`: the repair census, the
 scan flush on the routed netlists, the gated share and Vt mix, flat timing, the clock
-targets and the idle-power ratio, and last the reset and floorplan checks. A run that is
+targets, the idle-power ratio and the ring clock's shortest phase (`make ring-phase`), and
+last the reset and floorplan checks. A run that is
 OPEN or FAIL stops make, hence `-k`. From a clean clone it took 120 minutes at `5c8b2c7`
 and 113 minutes at `8633804`, each beside other runs (runs/11_grid_release.rst), and 114
 minutes at `a646830` on an otherwise idle machine (runs/12_two_phase_ring.rst). After it,
@@ -169,7 +184,7 @@ corner, the DSP inputs' checks held to `scan_en` at 0); the top's `make trunk-to
 with the lanes merged) and `views-top`, which read the lane's views; `make trunk-plan`
 (runs/trunk_plan.rst, from the flat clock check of both levels' sign-off runs);
 `make pin-order` (the pin tables in `doc/`), `make handoff` (the hand-off set under
-`build/handoff`), `make equiv-lane`, `make own-checks` and each of the layout checks by
+`build/handoff`, each level's SDC with `constraints/ring_duty.sdc` beside it), `make equiv-lane`, `make own-checks` and each of the layout checks by
 name. Each stage is redone only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
 
